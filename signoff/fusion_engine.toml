@@ -1,0 +1,42 @@
+include = "signoff/fusion_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fusion_engine.v"
+def = "build/flow/final/fusion_engine.def"
+gds = "build/flow/final/fusion_engine.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fusion_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fusion_engine.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the AHB-Lite slave treats every beat as a single transfer and has no protection checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-flop synchronizer in their own domain"
