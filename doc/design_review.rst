@@ -1,0 +1,132 @@
+Design review
+=============
+
+*Design plan of the image fusion engine* was reviewed against the statement of work before design work began, by
+working concrete cases through it and recomputing its budgets. Findings 1 to 9 come from that review, and cases
+10 to 15 from a second review of the plan. Where the fix lies in *Interface of the image fusion engine* (the
+interface specification), the section is named. Runs are the testbench's runs, selected by ``+test=NAME``. The
+review found no fault in the memory capacities, the A delay's bandwidth, the B ring at r = 1, the depth of the
+histogram loop, binning and the address splits, the builder's sums and cycle count, the horizontal window, the
+port budgets and pin counts, the spare grid, the scan shift time or the respin's gate counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 1
+     - The vertical window is one B line short. At r = 2 with B lines aligned to the A rows that they image, output
+       row 10 leaves in period 12 and needs lines 4 to 7, but line 7 arrives in period 14, so every row clamps its
+       top tap. At r = 1 a negative offset loses the bottom tap.
+     - high
+     - B leads A by 2r - 2 line periods, offsets are unsigned fractions, and ``WINDOW_MISS`` ignores the frame
+       edges. The fix is in the interface specification, sections "The lead of channel B", "B's position on A's
+       grid" and "Vertical filter". More line buffers were not taken, because the 14 macros are fixed and the lead
+       makes the window exact at every ratio.
+     - ratio1, ratio15 and ratio2 with offsets 0 and 0.75, bit-exact; b_late sets ``WINDOW_MISS``
+   * - 2
+     - Forwarding compared bins, but the two-port macro collides on words. Bins 656 and 657 share word 328, the
+       update of 656 writes it in the cycle in which 657 reads it, and the count of 657 is undefined. The kit's
+       model returns the old word, so RTL simulation would pass.
+     - high
+     - Forwarding on 9-bit word addresses with whole words in flight, then the addressed count is incremented. The
+       SRAM wrapper asserts that no word is read and written in one cycle.
+     - histogram (the two bins of one word hit 1, 2 and 3 cycles apart and back to back); the wrapper's assertion
+       in every run
+   * - 3
+     - A lane clock gate enabled by pixel valid freezes the updates and class lookups in flight at the end of each
+       line. The last pixels' classes miss their slots, the build sums come out up to three short, and the frozen
+       updates later write old counts into a cleared histogram.
+     - medium
+     - Each lane's gate is enabled by the OR of the valid bits of all its stages through the port-B write and the
+       class capture.
+     - histogram (lines and a swath ending in mid-update, every count and last class checked); workload (the
+       throughput figure counts the last pixels)
+   * - 4
+     - A build or an ``ACCUMULATE`` change overlaps the last two output rows, which leave during vertical blanking,
+       and the draining update loops. Table writes meet class lookups on the single-port table, and a clear can be
+       lost.
+     - medium
+     - Both take effect only when no output frame is in progress and every loop is empty, with
+       ``STATUS.PENDING`` set until then. The fix is in the interface specification, section "Frames and
+       requests".
+     - build
+   * - 5
+     - A pixel reset during an AHB transfer leaves the bridge waiting. After release the pixel side executes the
+       request and the transfer ends OKAY, so a transfer is accepted while the logic behind it is in reset. A
+       toggle handshake also leaves the two sides out of step.
+     - medium
+     - A pixel-reset status makes the bridge withdraw the request and answer ERROR, and the pixel side takes a
+       request only after it has seen the request line low. The fix is in the interface specification, section
+       "Resets".
+     - pix_reset (during a read and a write, then an access in the first cycle after release); fab_reset
+   * - 6
+     - An asynchronous reset asserted just before a histogram write clears the address register inside the macro's
+       address window while the write enable is still inside its own, so a count lands in word 0 of a memory that
+       the reset must keep.
+     - medium
+     - No macro input comes from a register with an asynchronous reset, and the enables are cleared at a clock
+       edge.
+     - pix_reset (reset in the cycle of a histogram write, histograms read back); the structure in the netlist
+   * - 7
+     - The crossing was bounded with ``set_max_delay -datapath_only``, which the timer does not accept, so the
+       functional SDC would not load.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - ``signoff run --early`` (sdc, constrained and exceptions in both modes)
+   * - 8
+     - The unit shares add to about 72,000 cells, not 105,000. At the outline that 72,000 cells would give (about
+       2,660 x 1,660 um), the fixed macro widths leave almost nothing for the centre region.
+     - medium
+     - The shares are estimates that the first synthesis replaces, the region widths are derived from the frozen
+       outline, and the west region stacks its macros one to a row if the centre would be narrower than 200 um.
+     - the first synthesis count; the floorplan check
+   * - 9
+     - The limit of 210,000 cells lets synthesis pass up to 315,000, above the planned 105,000 and the 150,000
+       that one sign-off level fits at 130 nm.
+     - medium
+     - Not changed. The limit is a ceiling at twice the planned size, because synthesis settings alone move the
+       count by half. ``LANES`` is chosen against 105,000, and the count is held against 150,000.
+     - the first synthesis count, per unit and in total
+   * - 10
+     - At r = 2 with two blanking periods, the next frame's B line 0 arrives while the old frame's last rows leave,
+       and those rows are resampled with the new frame's lines.
+     - none
+     - Already settled. Every held B line carries its frame, and a row uses only lines of its own frame
+       (interface specification, sections "Vertical filter" and "The lead of channel B").
+     - ratio2
+   * - 11
+     - At r = 1.2 the step 1/r is rounded to 16 fraction bits, and a front end that schedules B from the exact
+       ratio breaks the window.
+     - none
+     - Already settled. The lead rule is defined on the programmed fixed-point values, with
+       ny(k) = (``OFFSET_Y`` + k * ``STEP_Y``) >> 16 and line m in the output period of the first row k with
+       ny(k) + 2 >= m (interface specification, section "The lead of channel B").
+     - ratio12
+   * - 12
+     - Spare flops have floating clock pins.
+     - medium
+     - Every spare flop's clock pin is tied low through a tie cell. The respin reconnects the chosen flop in metal.
+     - the spare-cell step of the flow; the floorplan check
+   * - 13
+     - A fabric reset completes a waiting transfer, or accepts new transfers, with an OKAY response.
+     - medium
+     - While the fabric domain is in reset, ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 1, then both are 1 for one
+       cycle, and the slave is then idle. The fix is in the interface specification, section "Resets".
+     - fab_reset
+   * - 14
+     - The pixel-reset status changes asynchronously at the inputs of the AHB state machine.
+     - medium
+     - The asynchronously set flop pair is followed by two more ``fab_clk`` flops that the pixel reset does not
+       touch, and only their output drives the bridge.
+     - sign-off's crossings check; pix_reset
+   * - 15
+     - A pixel reset can still write a wrong word into a memory through skew in the reset tree.
+     - medium
+     - Reset assertion is synchronized too for every register that feeds a macro's address, data or enable pins,
+       and is applied there as a synchronous reset (``sync_rst_n`` of ``reset_sync``).
+     - pix_reset (reset in the cycle of a histogram write); the structure in the netlist

@@ -1,0 +1,648 @@
+Design plan of the image fusion engine
+======================================
+
+The image fusion engine (``fusion_engine``) sits in the front-end ASIC of a darkfield wafer inspector, between
+the two detector receivers and the defect packer. It puts detector channel B, whose grid is coarser than channel
+A's by a programmed ratio r of 1 to 2 per axis, onto A's pixel grid with 4-tap, 32-phase polyphase filters. It
+then bins every pair of A and resampled B values into a per-lane 32 x 32 joint histogram, and tags every pixel
+with a 4-bit class from a decision table that is rebuilt between swaths. The block is one flat hardened level in
+IHP SG13G2 with 14 SRAM macros, about 105,000 cells and a 128 MHz pixel clock. ``LANES`` is 4 (2 to 4 accepted),
+so the block takes four pixels a cycle on each channel and sends 144 bits a cycle east.
+
+What is seen at the ports and registers is specified in *Interface of the image fusion engine*, called the
+interface specification below. This plan says how the block is built. Where the two differ, the interface
+specification governs. Figures marked *estimate* rest on cell counts that the first synthesis replaces, or on the
+kit's typical-only SRAM power figures or abstract views, and are replaced by the runs that measure them.
+
+Units and pipeline
+------------------
+
+A pixel enters at the west edge, is delayed or resampled in the west region, is binned, counted and classified
+in its lane in the east region, and leaves at the east edge two line periods and 32 cycles after it arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``input_stage``
+     - registers both channels at the west pins and tracks frame, line and word position
+   * - ``a_line_delay``
+     - delays A by two line periods in ``u_a_delay0`` and ``u_a_delay1``, used as one 512 x 128 memory with reads
+       and writes on alternate cycles
+   * - ``b_line_store``
+     - writes B lines round robin into ``u_b_line0`` to ``u_b_line3`` and passes the line in progress to the
+       vertical filter through a skid buffer of a few words
+   * - ``vertical_filter``
+     - 4-tap, 32-phase filter over the four newest B lines, 4 x ``LANES`` multipliers
+   * - ``horizontal_resampler``
+     - phase accumulator, 8-sample window, tap-select network and 4 x ``LANES`` multipliers
+   * - ``coefficient_bank``
+     - vertical and horizontal banks of 32 phases x 4 taps x 12-bit signed coefficients (3,072 bits of flops)
+   * - ``lane`` (x ``LANES``)
+     - log-scale binning of A and resampled B, the histogram update loop and the class lookup, 6 cycles from
+       ``lane_valid`` to ``lane_class``
+   * - ``table_builder``
+     - between swaths, sums the lanes' counts, compares them with the 15 floors and writes the same table into
+       every lane
+   * - ``output_stage``
+     - aligns A, resampled B and class, and drives the east port registers
+   * - ``register_bridge``
+     - AHB-Lite slave in the fabric domain, with a request and acknowledge handshake into the pixel domain
+   * - ``control_registers``
+     - pixel-domain control, status, geometry and floors, and the access paths to the coefficient banks and the
+       memories
+
+Wrappers hold every SRAM (``sram_512x64``, ``sram_2p_512x32``, ``sram_256x16``), clock gate (``clock_gate``),
+synchronizer (``sync_2ff``, ``reset_sync``) and kept tie cell (``tie_high``, ``tie_low``), so no other module names
+a kit cell. Every SRAM output goes straight into a register beside the macro's pins, and a read issued at one
+edge is available after the second edge.
+
+B's position is tracked per axis with the programmed step 1/r in unsigned 1.16 and an unsigned 0.16 offset, as the
+interface specification defines in section "B's position on A's grid". The top five fraction bits select the
+phase. In each cycle the horizontal accumulator gives the position of lane 0 and lane k adds k steps. The four lane
+positions then span at most three B samples, so a window of eight samples always holds every tap. Filter sums are
+rounded and clamped as in section "Resampling" of the interface specification, and binning follows its section
+"Binning and classes".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 12 20
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``u_b_line0..3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 150,102.40
+     - B line ring, one line of up to 2,048 samples each
+   * - ``u_a_delay0..1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 150,102.40
+     - A two-line delay, paired as 512 x 128 (1,024 groups)
+   * - ``u_histogram`` (each lane)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650.14
+     - histogram, two 16-bit counts a word, port A reads and port B writes
+   * - ``u_decision`` (each lane)
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 28,127.10
+     - decision table, four 4-bit classes a word
+
+The sizes are the kit's datasheet figures. The macros take 6 x 150,102.40 + 4 x 150,650.14 + 4 x 28,127.10 =
+900,614 + 602,601 + 112,508 = 1,615,723 um2, or 1.616 mm2. The kit's two-port 512x32 is 0.151 mm2, above the
+statement of work's figure of about 0.12 mm2.
+
+Every macro has its signal pins on Metal2 along one long edge, which is the south edge in R0. Its supply pins
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` run north and south on Metal4, and it obstructs Metal1 to Metal4. ``VDD!``
+covers only the periphery band next to the pin edge (38.8 um deep on the single-port macros, 47.0 um on the
+two-port macro), and ``VDDARRAY!`` covers the array beyond it. The BIST inputs are tied inactive, and ``A_DLY`` and
+``B_DLY`` are tied to 1 as the datasheets require. The macros' timing comes from the kit's Liberty views at each
+corner. Their power comes from the datasheets' typical figures, so every power figure below is an estimate.
+
+Channel timing contract
+-----------------------
+
+The two channels share ``pix_clk`` and the inspector's line trigger. The interface specification states the
+contract in section "Line periods and frames" and its subsections, and gives the formulas. The block relies on it
+as follows.
+
+- ``b_hsync`` rises in the same cycle as ``a_hsync``, and B delivers at most one line a line period. B may skip
+  line periods. Its words keep to the word window below, so a line never arrives faster than the resampler uses
+  it, which single-port line buffers could not take while they serve four taps.
+- B leads A. Line m, for m >= 3, is delivered in the output period of the first row k for which
+  ny(k) + 2 >= m, with ny(k) = (``OFFSET_Y`` + k * ``STEP_Y``) >> 16 computed on the programmed fixed-point values.
+  This is the period of A row m at r = 1, and two periods ahead of the A row that the line images at r = 2, a lead
+  of 2r - 2 line periods. Lines 0 to 2 come in distinct periods, the last of them no later than the output period
+  of row 0. Line 0 may come as early as the output period of the previous frame's last row, but only if that row
+  needs no more than three B lines of its own frame.
+- Word w of a B line arrives no earlier than its slot o + floor(w * 65536 / ``STEP_X``) and no later than 4 cycles
+  after it, where o is the cycle in which ``a_de`` rises in that period (or the frame's ``a_de`` offset in a period
+  without an A row). The live tap reads the arriving line from the skid buffer, which is sized for this window.
+- ``a_de`` rises at least 4 cycles after the start of its line period and falls at least 40 cycles before the
+  next, at the same offset in every row of a frame. At least two line periods without ``a_de`` follow the last row
+  of a frame, because the last two output rows leave during that blanking.
+- A B frame whose ``b_vsync`` rises while A has no frame in progress belongs to the next A frame, and one that
+  rises after A's frame start and before A's row 0 belongs to that frame.
+
+In an output period in which B delivers line m, the window is lines m - 3 to m - 1 read from the ring and line m
+taken live. In a period without a B line it is the four stored lines. Every held line carries the number of its B
+frame, and a row uses only lines of its own frame, so the last rows of a frame are resampled correctly while the
+next frame's first lines arrive. A tap that falls outside the window takes the nearest line of the window and sets
+``WINDOW_MISS``, except at the frame edges, where the clamp is normal (section "Vertical filter").
+
+Histogram update loop
+---------------------
+
+Each lane counts the pixels of every output frame that is counted, as section "Frames and requests" of the
+interface specification defines. An update runs through five cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - joint bin registered, word address ``joint[9:1]`` compared with the three updates in flight
+   * - 1
+     - word read on port A
+   * - 2
+     - word captured beside the macro's pins
+   * - 3
+     - youngest matching word in flight replaces the memory data, and the addressed count is incremented into a
+       register
+   * - 4
+     - whole word written on port B
+
+The macro collides on whole words, so forwarding works on words. The three updates in flight each carry their
+9-bit word address and their whole 32-bit word. Back-to-back hits on one bin, or on the two bins of one word, are
+then counted at one a cycle. The compares are registered one cycle ahead, so the loop's single-cycle path is a
+4:1 word select and a 16-bit increment. The lane never reads a word in the cycle in which it writes it, since the
+macro gives no defined result for that, and the SRAM wrapper asserts it.
+
+A change of ``ACCUMULATE`` and the start of a build take effect only when no output frame is in progress and every
+lane's loop is empty. The table builder reads each word from all lanes, forms 18-bit sums, sets each class to the
+number of floors that its sum reaches, writes the same table word into every lane and can clear the histograms in
+the same pass, within 530 cycles. AHB access to a histogram or table is guarded as section "Guarded memories" of
+the interface specification states.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Clock
+     - Mode
+     - Period (ns)
+     - Use
+   * - ``pix_clk``
+     - func
+     - 7.8125
+     - pixel path, registers, coefficient banks, memories (128 MHz)
+   * - ``fab_clk``
+     - func
+     - 20.0
+     - AHB-Lite slave of the register bridge (50 MHz), asynchronous to ``pix_clk``
+   * - both
+     - shift
+     - 40.0
+     - scan shift at 25 MHz
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes. The pixel path reads no register of
+another clock, because all configuration lives in the pixel domain.
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain, bypassed while
+``test_mode`` is 1. ``reset_sync`` gives two outputs. ``rst_n`` asserts at once and releases on a clock edge, and
+resets the control logic. ``sync_rst_n`` asserts and releases on clock edges. Every register that feeds a macro's
+address, data or enable pins, and every loop register whose contents are written back, has no asynchronous reset
+and takes ``sync_rst_n`` as a synchronous reset. A reset that is asserted in the cycle of a write therefore either
+lets the write complete or stops it at a clock edge, and reset-tree skew can't change an address or data pin
+inside its setup window while the enable is still active.
+
+The register bridge is the only data crossing. A request and an acknowledge cross through two-flop synchronizers
+(``sync_2ff``), and the address and data stay stable while they are in flight. The pixel side takes a new request
+only after it has seen the request line low. The pixel-reset status enters the fabric domain through a flop pair
+that the pixel reset sets asynchronously, followed by two more ``fab_clk`` flops that the pixel reset does not
+touch. Only the last flop drives the bridge, which then withdraws any request and answers with ERROR within the
+bounds of section "Resets" of the interface specification. While the fabric domain itself is in reset the slave
+drives ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1 for one cycle, and is then idle.
+
+Paths between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` to one pixel period, which is
+shorter than the synchronizers' latency, and carry ``set_false_path -hold``. No clock groups are used.
+
+Test
+----
+
+Flops are replaced by scan flops after the floorplan and stitched by location after global placement into 16
+chains. Chains 0 to 14 are on ``pix_clk`` and chain 15 on ``fab_clk``. Each is within 5% of the mean length in its
+domain, no chain mixes clocks, and none ends on a synchronizer's first stage. ``scan_out`` is gated by ``scan_en``,
+so it is 0 in functional mode. In shift mode both clocks run at 25 MHz, with ``scan_en`` and ``test_mode`` at 1.
+
+With about one cell in five a flop, the block has about 21,000 flops (estimate), or 21,000 / 16 = 1,310 a chain on
+average. The fabric domain holds only about 150 of them, so chain 15 is short and chains 0 to 14 hold about
+(21,000 - 150) / 15 = 1,390 each. One load then takes 1,390 x 40 ns = 56 us.
+
+Clock gates (``clock_gate``, which wraps sg13g2_slgcp_1) are placed by function. Each coefficient word group is
+gated on its write strobe, the line buffer and filter pipelines on line activity, each lane on the OR of the valid
+bits of all its stages through the port-B write and the class capture, and the table builder on its busy flag. A
+gate never stops a pipeline that still holds valid data. ``test_mode`` forces every gate on and bypasses both reset
+synchronizers.
+
+The spare cells' flops are kept out of the chains. Each spare flop's clock pin is tied low through a tie cell, so
+no spare input floats, and the respin reconnects the chosen flop to a clock leaf and a chain in metal.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 1.6:1 rectangle at 66% starting utilization of cells and macros. It is fixed at RTL freeze from the
+synthesized cell area A_cells:
+
+.. code-block:: text
+
+   A_core = (A_cells + 1.616 mm2) / 0.66      H = sqrt(A_core / 1.6)      W = 1.6 H
+
+At 105,000 cells of 18.1 um2 on average (one in five a flop of about 53 um2, the rest about 9.5 um2), A_cells is
+1.90 mm2 (estimate). A_core is then (1.90 + 1.616) / 0.66 = 5.33 mm2, and the core is about 2,920 x 1,825 um. Scan
+flops add about 16 um2 each after the floorplan, so placement starts near 72%. Repair and the clock tree add more.
+
+Regions
+~~~~~~~
+
+Every macro keeps a 40 um keep-out for standard cells along each edge. The regions follow from the macro widths
+and the keep-outs, and the centre takes what is left of W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West
+     - 0 to 1,649
+     - two columns of 512x64 macros, 2 x 784.48 + 40 (between the columns) + 40 (keep-out to the centre) =
+       1,649 um, with channels A and V between their rows
+   * - Centre
+     - 1,649 to 1,918
+     - register bridge and registers under the AHB pins, test ports, pipeline stages of the A and B paths to the
+       lanes, table builder. Its width is W - 1,649 - 1,002 = 269 um.
+   * - East
+     - 1,918 to 2,920
+     - four rows, each a histogram with its decision table at the east edge, 40 + 685.49 + 40 + 236.80 = 1,002 um,
+       with channels 01 and 23
+
+If the frozen outline leaves the centre narrower than 200 um (W below 2,851 um, or fewer than about 96,000 cells),
+the west region stacks its six macros one to a row, which cuts it to 784.48 + 40 = 825 um.
+
+Macro rows
+~~~~~~~~~~
+
+Every macro faces its pins to the logic that it serves, R0 with pins south and MX with pins north. No macro is
+rotated, so its Metal4 supply pins stay vertical and the horizontal Metal5 straps cross them. Rows are given from
+the north edge down, at the estimated outline. In the west the first column starts at x = 0 and the second at
+x = 824.5. In the east each histogram starts at x = 1,957.7 and its decision table at x = 2,683.2, flush with the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 30
+
+   * - Region
+     - Row (west to east)
+     - Orientation
+     - y (um)
+   * - West
+     - ``u_a_delay0``, ``u_a_delay1``
+     - R0
+     - 1,633.7 to 1,825.0
+   * - West
+     - ``u_b_line0``, ``u_b_line1``
+     - R0
+     - 1,277.3 to 1,468.7
+   * - West
+     - ``u_b_line2``, ``u_b_line3``
+     - MX
+     - 0 to 191.3
+   * - East
+     - lane 0 ``u_histogram``, ``u_decision``
+     - R0
+     - 1,605.2 to 1,825.0
+   * - East
+     - lane 1
+     - MX
+     - 932.5 to 1,152.3
+   * - East
+     - lane 2
+     - R0
+     - 672.7 to 892.5
+   * - East
+     - lane 3
+     - MX
+     - 0 to 219.8
+
+Each decision table is aligned with the pin edge of its histogram, so both face the same channel. Lanes 1 and 2
+stand back to back with 40 um between them.
+
+Channels
+~~~~~~~~
+
+A channel between facing rows needs a keep-out at each macro edge and a band for the wires that run along it.
+Long horizontal wires use Metal3 and Metal5 at a 0.42 um pitch (technology LEF), and about half of those tracks are
+left for them after local nets and the grid, which gives 2 x (1 / 0.42) x 0.5 = 2.38 wires per um of channel. The
+wire counts below are taken at the busiest cut across each channel, from the unit interfaces, and the pin counts
+are the macros' functional pins (BIST pins are tied beside the macro). The logic figures use the unit shares in
+Sizing at 18.1 um2 a cell and 66% density over the channel's length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 9 9 11 15 14 14
+
+   * - Channel
+     - Between
+     - Pins
+     - Wires
+     - Wire band (um)
+     - Logic in it (estimate)
+     - Needed (um)
+     - At the outline (um)
+   * - A
+     - ``u_a_delay0..1`` and the backs of ``u_b_line0..1``
+     - 282
+     - 200
+     - 84
+     - A delay, about 1,500 cells (25 um)
+     - 84 + 80 = 164
+     - 165
+   * - V
+     - ``u_b_line0..1`` and ``u_b_line2..3``
+     - 564
+     - 590
+     - 248
+     - B path, filters, coefficient banks, about 48,000 cells (820 um)
+     - 820 + 80 = 900
+     - 1,086
+   * - 01
+     - lanes 0 and 1
+     - 264
+     - 285
+     - 120
+     - two lanes and their output stage, about 9,000 cells (257 um)
+     - 257 + 80 = 337
+     - 453
+   * - 23
+     - lanes 2 and 3
+     - 264
+     - 285
+     - 120
+     - as channel 01
+     - 337
+     - 453
+
+Channel A carries the A input, the write data to the bit positions along both macros, the read data and the
+delayed A on its way east. Channel V carries B, the write data to four macros, 256 bits of read data into the
+vertical filter, the horizontal coefficients (4 taps x 12 bits for each lane) and resampled B. Channels 01 and 23
+carry the lanes' A and B inputs, the builder's read, clear and table traffic, the AHB memory path, and the output
+bits to the east pins. In the west, channel A takes its minimum and channel V the rest of
+1,825 - 3 x 191.34 = 1,251 um. In the east, the two channels share 1,825 - 4 x 219.77 - 40 = 906 um equally.
+
+The placer fills the channels with logic, and their mouths are where global routing overflows first. Soft
+blockages over the mouths limit the density there wherever global routing shows overflow.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``a_*``; ``b_*``, ``pix_clk``, ``pix_rst_n``
+     - 67; 69
+     - mouth of channel A; mouth of channel V
+   * - East
+     - ``out_*``
+     - 147
+     - lanes 0 and 1 with the markers at the mouth of channel 01, lanes 2 and 3 at the mouth of channel 23
+   * - North
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``
+     - 99
+     - over the centre region
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - under the centre region
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups (NAND2, NAND4, NOR2, NOR4, inverter, MUX2 and a scan flop with reset) are placed on a square grid
+after global placement. No instance may be more than 80 um from a group, and the farthest point of a grid square
+is half its diagonal from a corner, so the pitch is at most 80 x sqrt(2) = 113 um. Outside the macros the core
+holds (5.33 - 1.616) mm2 / (113 um)² = 290 groups, or 2,030 spare cells. That is 1.9% of 105,000 instances, and
+still 1.6% if the clock tree and repair add a fifth, above the 1.5% minimum, which alone would need only 225
+groups. Inputs are tied through tie cells, and so is each flop's
+clock pin.
+
+Power grid
+----------
+
+The grid has Metal1 rails under the rows, vertical TopMetal1 straps, and horizontal Metal5 straps over the macros.
+The block's supply pins are its TopMetal1 straps, and TopMetal2 is left to the chip. Every row rail connects to
+every TopMetal1 strap that crosses it through a via stack. The Metal5 straps over each macro connect its
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to the TopMetal1 straps above, with at least one ``VDD`` strap over the
+periphery band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction and use
+   * - Metal1
+     - 0.44
+     - 3.78
+     - horizontal rails, each ``VDD`` rail serving two rows (7.56 um)
+   * - Metal5
+     - 4.0
+     - 40 (a pair)
+     - horizontal, over macros only, 20% of Metal5 there
+   * - TopMetal1
+     - 6.0
+     - 75.6 (a pair)
+     - vertical, block supply pins, 38 a net across 2,920 um
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% per rail. Sign-off analyses power at the typical corner, 1.20 V, so the budget is 36 mV a rail.
+The share of the drop is the same at the slow corner's 1.08 V, because the current scales with the supply.
+
+The power is estimated at 240 mW (estimate) for the sustained workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Part
+     - Basis
+     - mW
+   * - flops and clock tree
+     - 21,000 flops, four fifths clocked, 40 fJ a cycle each (31 fJ clock-pin energy of sg13g2_dfrbp_1 in the
+       typical Liberty, its 2.8 fF clock pin and the tree), at 128 MHz
+     - 86
+   * - logic
+     - 84,000 cells, activity 0.15, 15 fJ a transition
+     - 24
+   * - 512x64 macros
+     - six, one access a cycle, 91.42 uW/MHz (datasheet, typical)
+     - 70
+   * - two-port macros
+     - four, a read and a write a cycle, 47.61 uW/MHz a port
+     - 49
+   * - decision tables
+     - four, 20.31 uW/MHz
+     - 10
+
+That is 200 mA a rail. The densest area is a two-port macro, 10.2 mA over 0.151 mm2, or 67 mA/mm2
+(6.7e-8 A/um2), and the drop is sized with this density everywhere. Resistances are the technology LEF's:
+Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4, 4 ohm for TopVia1 and
+2.2 ohm for TopVia2. A segment of length L fed from both ends, with a current of i per um and a resistance of r per
+um, drops i·r·L²/8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Segment
+     - Arithmetic
+     - Drop (mV)
+   * - Metal1 rail between straps
+     - i = 6.7e-8 x 7.56 = 5.07e-7 A/um, r = 0.135 / 0.44 = 0.307 ohm/um, L = 75.6 um
+     - 0.11
+   * - via stack, rail to TopMetal1
+     - 4 x 20 / 14 cuts + 4 / 6 cuts = 6.4 ohm, 5.07e-7 x 75.6 = 38 uA
+     - 0.25
+   * - Metal5 strap over a macro
+     - 10.2 mA / 685.49 um on one strap, r = 0.103 / 4 = 0.026 ohm/um, L = 75.6 um
+     - 0.27
+   * - TopVia1, Metal5 to TopMetal1
+     - about 20 cuts (0.2 ohm), 1.1 mA
+     - 0.23
+   * - TopMetal1 strap between TopMetal2 crossings
+     - i = 6.7e-8 x 75.6 = 5.07e-6 A/um, r = 0.021 / 6 = 0.0035 ohm/um, L = 900 um
+     - 1.8
+   * - TopVia2 at a crossing
+     - 3 x 3 cuts (0.24 ohm), 5.07e-6 x 900 = 4.6 mA
+     - 1.1
+
+The worst path, from a macro to a TopMetal2 crossing, drops 0.27 + 0.23 + 1.8 + 1.1 = 3.4 mV, or 0.3% of 1.20 V
+(estimate). With the TopMetal1 straps as sources, as sign-off feeds them, the drop inside the block is about
+0.5 mV. With P the crossing pitch in um, the worst path drops 0.5 mV + 1.2 uV·P + 2.2 nV·P², which reaches
+36 mV only at P = 3.7 mm, longer than the block. The chip's TopMetal2 straps
+are therefore asked to cross at 900 um or less, which keeps the drop at a tenth of the budget so that the power
+estimate may be off by a factor of ten.
+
+The rails alone would reach a tenth of the budget only at a strap pitch of about 430 um. The 75.6 um pitch is set instead
+by the macros, since the narrowest (236.80 um) must be crossed by at least two straps of each net, and 75.6 um
+gives three. The 6 um width lets each crossing with a TopMetal2 strap of the same width hold a 3 x 3 array of
+TopVia2 cuts (0.9 um cuts, 1.06 um spacing, 0.5 um enclosure). Currents stay far below the LEF's density limits
+(0.4 mA a cut for Via1 to Via4, 15 mA/um on TopMetal1).
+
+Timing budgets
+--------------
+
+The slow corner is 1.08 V and 125 C, with 5% OCV (derates 0.95 early and 1.05 late on cells and nets), 0.25 ns
+setup and 0.05 ns hold uncertainty. Hold is also checked at the fast corner. The kit's fast SRAM views are
+characterized at 1.32 V and -55 C, which is the nearest that the kit has to the fast corner's -40 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Path
+     - Budget (ns)
+     - Basis
+   * - register to register, pixel domain
+     - 6.69
+     - 7.8125 - 0.25 uncertainty - 0.34 scan-flop setup - 0.53 clock to output (derated)
+   * - ``a_*``, ``b_*`` to the input registers
+     - 4.46
+     - 7.8125 - 3.1 input delay - 0.25
+   * - output registers to ``out_*``
+     - 4.06
+     - 7.8125 - 3.5 output delay - 0.25, at 20 fF
+   * - ``ahb_*`` in and out
+     - 10.75
+     - 20 - 9 - 0.25
+   * - every port in shift mode
+     - 29.75
+     - 40 - 10 - 0.25
+   * - between ``pix_clk`` and ``fab_clk``
+     - 7.8125
+     - ``set_max_delay -ignore_clock_latency``, no hold check
+   * - histogram loop, single cycle
+     - 6.69
+     - 4:1 word select and 16-bit increment use about 4 ns of it, from the slow Liberty's gate delays
+       (estimate)
+
+Port budgets count from the mean clock arrival at the block's registers. Paths longer than about 1 mm (A and
+resampled B on their way to the lanes) get a pipeline register. The horizontal phase is registered once a lane
+before it fans out to that lane's tap selects and coefficient reads, and selected coefficients are registered
+ahead of the multipliers.
+
+The SRAM reads are the tightest paths. Each macro's clock to output is taken from the kit's slow Liberty view
+(1.08 V, 125 C) at a clock slew of 0.107 ns and a load of 10 fF (the capture flop's 2.6 fF and its wire), derated
+by 5%. The capture flop is a scan flop (sg13g2_sdfrbp_1), whose setup at the slow corner is 0.34 ns for a
+0.08 ns data slew and the same clock slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Macro
+     - Clock to output (ns)
+     - Derated (ns)
+     - Left for wire and skew (ns)
+   * - 512x64
+     - 6.48
+     - 6.81
+     - 7.8125 - 6.81 - 0.34 - 0.25 = 0.42
+   * - two-port 512x32
+     - 6.62
+     - 6.95
+     - 7.8125 - 6.95 - 0.34 - 0.25 = 0.27
+   * - 256x16
+     - 5.06
+     - 5.31
+     - 7.8125 - 5.31 - 0.34 - 0.25 = 1.91
+
+The histogram read leaves 0.27 ns, so its capture flops must sit beside the macro's pins, and each SRAM's clock must
+arrive no later than its capture flops' clock. The load figure is an assumption of this estimate, and the routed
+parasitics replace it.
+
+Respin provisions
+-----------------
+
+The next stepping saturates histogram counts at all ones instead of wrapping, inside the update loop, and adds a
+sticky saturation bit in ``STATUS[10]``. Both changes are made from spare cells in metal only, within 30 gates each.
+The front-end layers through Contact stay identical, no cell moves, and no clock buffer is added or resized.
+
+The base RTL prepares both. Each lane adds a named 1-bit increment signal to the count, driven by a kept
+``tie_high`` cell, and the read value of ``STATUS[10]`` comes from a kept ``tie_low`` cell. The respin drives each
+lane's increment from an all-ones detect of the operand (about six gates a lane) and adds the sticky flop, from
+the nearest spare group, on an existing clock leaf and scan chain. The change is a script on the routed database,
+proved equivalent to the changed RTL and signed off again with the same limits.
+
+Sizing
+------
+
+The block is flat. About 105,000 cells fit one sign-off level at 130 nm, and a lane partition would add abstract,
+antenna and flat-timing work without a gain. Rough logic shares at four lanes are 14,000 cells for the vertical
+filter, 18,000 for the horizontal resampler, 14,000 for the coefficient banks, 4,000 a lane and 10,000 for the
+rest, about 72,000 before scan, clock tree and repair (estimate). The first synthesis counts each unit's cells,
+and ``LANES`` takes the value in 2 to 4 that comes nearest 105,000. If the count stays well below 105,000 at four
+lanes, the planned size is corrected, never padded, and the outline, region and channel widths are derived again
+from the frozen count with the rules above. The limit of 210,000 cells is a ceiling at twice the planned size,
+since synthesis settings alone move the count by half.
