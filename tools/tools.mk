@@ -1,0 +1,31 @@
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 4
+
+# synthesis: RTL to a flat netlist, with reports beside it
+define synthesize
+	DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+endef
+
+# cell count and area of a netlist, by cell: $(1) netlist, $(2) report
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+define count_cells
+	$(GATESYN) counts --top $(DESIGN) --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),--macro-lib $(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	-o $(2) $(1) > /dev/null 2>&1
+endef
+
+# layout: the flow's stages run in the place and route tool; the netlist and SDC copied
+# into the results are taken as they are
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
+	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+# a layout script on a saved stage: $(1) script, $(2) database, $(3) log
+define layout_script
+	ODB=$(2) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(1) > $(3) 2>&1
+endef
