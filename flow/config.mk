@@ -1,0 +1,42 @@
+export DESIGN_NAME = fusion_engine
+export PLATFORM = ihp-sg13g2
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+scripts := $(project)/flow
+sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+macros := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(project)/constraints/fusion_engine.func.sdc
+export SCAN_PATHS_TIMED = 1
+
+# views, slow corner for setup and fast for hold
+export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(sram)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export CORE_UTILIZATION = 66
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export FASTROUTE_TCL = $(scripts)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/scan_replace.tcl
+export IO_CONSTRAINTS = $(scripts)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(scripts)/floorplan.tcl
+export MACRO_HALO = 40
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export CHANNEL_A_SHARE = 0.3
+export PDN_TCL = $(scripts)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(scripts)/after_global_place.tcl
+export POST_RESIZE_TCL = $(scripts)/place_repair.tcl
+export SYNCHRONIZER_INSTANCES = u_sync_* *reset_sync*
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
