@@ -1,0 +1,184 @@
+Verification of the image fusion engine
+=======================================
+
+The image fusion engine is verified at its ports by one self-checking testbench, ``fusion_engine_tb``, against a
+reference model written from the specification, "Interface of the image fusion engine". The testbench drives
+channels A and B, the AHB-Lite slave and both resets, and compares every output cycle with the model. It holds no
+copy of the RTL's structure and reaches no signal inside the design.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/fusion_model_pkg.sv``
+     - reference model: binning, joint bins, vertical and horizontal polyphase filters, histogram counts, the table
+       builder and the register map with reset values and field masks
+   * - ``tb/fusion_tb_pkg.sv``
+     - random source, frame contents, the line-period planner for A and B, and the tracking of status bits
+   * - ``tb/ahb_master.sv``
+     - pipelined AHB-Lite master with a queue of transfers and a checker of the slave's responses
+   * - ``tb/fusion_engine_tb.sv``
+     - clocks, resets, raster source, output scoreboard, memory and register checks, and the runs
+
+The pixel clock runs at the period given by ``+period_ns`` (7.8125 ns) and the fabric clock at 20 ns, with a phase
+that depends on the seed. Each run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. It ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and an ``$error``. A watchdog ends a run after 20 ms of simulated time
+(``+watchdog_ns`` changes it).
+
+Stimulus
+~~~~~~~~
+
+Frames are planned as a sequence of line periods before they are driven. A frame starts with one or two periods of
+``a_vsync`` and has ``A_HEIGHT`` consecutive rows, and ``a_hsync`` marks every period, including idle time between
+runs of frames. Outside the workload run, line periods vary in length by up to 6 cycles, and ``a_hsync`` pulses
+last 1 to 4 cycles or, now and then, longer than the ``a_de`` offset.
+
+B lines are placed with the lead of channel B. Line m (m >= 3) goes into the output period of the first row k with
+ny(k) + 2 >= m, and lines 0 to 2 go into three consecutive periods between the earliest period that the
+specification allows and the output period of row 0. Words of a B line arrive 0 to 4 cycles after their slot,
+drawn at random. Pixel values are drawn with a random magnitude so that every bin is reached, and both data
+buses carry random values whenever their enable is 0.
+
+Faults are selected per frame: every B line from 3 on one period late, or a frame without its B frame.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard predicts every output cycle from the driven raster: ``out_hsync`` is ``a_hsync`` 32 cycles earlier,
+``out_vsync`` follows ``a_vsync`` two line periods earlier, and ``out_de`` and all four lanes of ``out_data`` follow
+the row of two periods earlier. The resampled B of a row is computed from the window that the B deliveries leave in
+its output period, with the nearest-line rule where a tap is missing. The class comes from the model's table, or
+is 0 in a frame that starts while a build is pending or busy. Every output pixel of a counted frame is added to the
+model's histogram. ``out_data`` must be 0 outside ``out_de``, and ``scan_out`` must be 0 in every cycle.
+
+The testbench tracks each status bit with the times at which it may change, and compares a register read only for
+bits that are stable over the whole transfer. The same tracking decides whether a ``HIST`` or ``TABLE`` access must
+be refused, must be accepted, or may be either.
+
+Every build is polled through ``CONTROL.BUILD``, and a read that finds it still running more than 546 cycles after
+the model's start time fails the run (530 cycles, and 16 for the update loops to drain).
+
+The AHB-Lite checker requires the two-cycle ERROR response, a zero-wait OKAY for IDLE and BUSY, no wait state
+without a transfer, and after a fabric reset two or three cycles of ERROR wait followed by exactly one cycle with
+``ahb_hreadyout`` and ``ahb_hresp`` both 1.
+
+Runs
+----
+
+The runs are listed in ``design.json``. Together they take about 7 s of wall time in the simulator. The last
+column gives the findings of the design review that each run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Specification section
+     - Review finding
+   * - ``test=workload,seed=1``
+     - ten frames at full rate (4 cycles before ``a_de``, 40 after) with counting on and a build between them,
+       all output bit-exact; prints ``FIGURE lane_pixels_per_cycle``
+     - Output; Resampling; Frames and requests
+     - 3
+   * - ``test=ratio1,seed=2``
+     - ratio 1 with offsets 0 and 0.75, then rows of 300 to 512 groups and frames of 1 to 3 rows and groups with
+       random offsets, B with its lead and jittered words, bit-exact, ``WINDOW_MISS`` stays 0
+     - B's position on A's grid; The lead of channel B; Resampling
+     - 1
+   * - ``test=ratio15,seed=3``
+     - as above at ratio 1.5 (step 0xAAAA)
+     - as above
+     - 1
+   * - ``test=ratio2,seed=4``
+     - as above at ratio 2, with exactly two blanking periods and B's line 0 as early as allowed
+     - as above
+     - 1, 10
+   * - ``test=ratio12,seed=5``
+     - as above at ratio 1.2, whose step rounds down (0xD555)
+     - as above
+     - 1, 11
+   * - ``test=b_late,seed=6``
+     - B lines one period late and a frame without B, both bit-exact with the nearest-line rule;
+       ``WINDOW_MISS`` set, kept by a write of 0 and cleared by a write of 1
+     - The lead of channel B; Vertical filter; Registers
+     - 1
+   * - ``test=histogram,seed=7``
+     - the two bins of one word 1 to 4 cycles apart, one bin back to back, rows and a swath ending in a run of hits,
+       counts near 0xFFFF wrapping; every count read back and compared, the first read after the swath included,
+       and the class of every pixel
+     - Binning and classes; Guarded memories
+     - 2, 3
+   * - ``test=build,seed=8``
+     - a build with ``CLEAR`` and an ``ACCUMULATE`` change requested just after A's last row (``PENDING``,
+       ``CONTROL.BUILD``), an ``ACCUMULATE`` change in mid-frame, a second build request ignored, a frame starting
+       during a build (class 0, not counted, ``BUILD_OVERLAP``); all counts and tables read back; a build with
+       floors in no order and summed counts above 0xFFFF; a ``FLOOR`` write during a build, after which every class
+       follows either the old or the new floor
+     - Frames and requests; The table builder
+     - 4
+   * - ``test=ahb,seed=9``
+     - reset value, read and write of every register, read-only and W1C bits, every coefficient; ``HIST`` and
+       ``TABLE`` access; ERROR for ``ahb_hsize`` other than 2, misaligned and unmapped addresses with no effect of
+       the write; a burst with BUSY and IDLE beats; the guards while counting, in a frame, with a build pending and
+       with a build running; address phases held while another slave on the bus stretches its data phase, and
+       transfers to another slave (``ahb_hsel`` 0) that must have no effect
+     - Registers; Guarded memories; AHB-Lite slave
+     - 4
+   * - ``test=pix_reset,seed=10``
+     - pixel reset alone in mid-row during histogram writes with a read waiting, and during a waiting ``HIST`` write;
+       transfers in and right after the reset; every register at its reset value; histograms and tables kept; rows
+       and B lines without a frame start after release, which must leave no trace; the output raster restarting at
+       the next frame; a reset in the middle of a build with ``CLEAR``, after which every class and count is either
+       the old or the new one
+     - Resets, pixel-domain reset
+     - 5, 6, 14, 15
+   * - ``test=fab_reset,seed=11``
+     - fabric reset alone during a waiting read, a waiting register write and a waiting ``HIST`` write, each
+       followed by a transfer in the first cycle after release; configuration kept and the output checked
+       throughout
+     - Resets, fabric-domain reset
+     - 5, 13
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the testbench takes the reading below and checks it.
+
+- Every write to ``CONTROL`` is a request, so ``STATUS.PENDING`` is 1 until it takes effect even when
+  ``ACCUMULATE`` keeps its value. The runs check ``PENDING`` only after writes that change something.
+- A B frame whose ``b_vsync`` rises in the same period as A's ``a_vsync`` belongs to that A frame. The planner
+  never lets ``b_vsync`` rise in the period of A's row 0.
+- The pixel outputs stay 0 after a pixel reset until the output period of the first A period in which ``a_vsync``
+  rises after release; from that period on every cycle is checked.
+- After a fabric reset the slave may show two or three ERROR wait cycles after the release, depending on where in
+  the cycle the release falls, followed by one cycle with both signals 1.
+- A transfer accepted more than 6 fabric cycles after ``pix_rst_n`` rises must get OKAY. One accepted from 3 fabric
+  cycles after the fall until the rise must get ERROR. Any other transfer around a pixel reset may get either, and
+  an OKAY read must return the value of a complete execution.
+- A histogram count in flight at a pixel reset is either written or not. The testbench allows one extra count for
+  every pixel output within 24 cycles of the reset and requires every other count to be exact.
+- A build takes at least 200 cycles, so a frame whose row 0 arrives within 200 cycles of the build's start is
+  always class 0, and a ``HIST`` or ``TABLE`` access in that time gets ERROR. The runs keep every other frame start
+  at least 546 cycles after a build starts.
+- A ``FLOOR`` write during a build changes the class of a bin only as far as that one floor moves, so every class
+  after the build is the class with the old floor or the class with the new one.
+- The slave follows AHB-Lite on a shared bus: it takes an address phase only while ``ahb_hready`` is 1, and ignores
+  one with ``ahb_hsel`` 0.
+
+Resets at power-up
+~~~~~~~~~~~~~~~~~~
+
+Both resets are pulsed twice at the start of a run. In a two-state simulator a synchronized reset starts at 0, so
+a flop behind it sees no falling edge at the first pulse and keeps its initial value where its clock is gated off.
+
+Not checked
+-----------
+
+- Values outside a field's stated range, and configuration changes during a frame, whose results are undefined.
+- B words outside their slot, whose resampled values are undefined.
+- ``test_mode`` and scan shift, which the scan simulation covers.
+- Clock-domain timing beyond the phase that the seed gives the fabric clock.
