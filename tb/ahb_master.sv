@@ -40,7 +40,7 @@ module ahb_master (
   } transfer_t;
 
   transfer_t transfers[$];
-  int next_issue;
+  int next_address_phase;
   int address_phase;
   int data_phase;
   int protocol_errors;
@@ -68,7 +68,7 @@ module ahb_master (
     hburst = 0;
     hprot = 0;
     hwdata = 0;
-    next_issue = 0;
+    next_address_phase = 0;
     address_phase = -1;
     data_phase = -1;
     protocol_errors = 0;
@@ -218,9 +218,9 @@ module ahb_master (
         other_ready <= 1;
       end
       noise = noise * 1103515245 + 12345;
-      if (next_issue < transfers.size()) begin
-        address_phase = next_issue;
-        next_issue++;
+      if (next_address_phase < transfers.size()) begin
+        address_phase = next_address_phase;
+        next_address_phase++;
         hsel <= transfers[address_phase].stretch < 0;
         haddr <= transfers[address_phase].address[15:0];
         htrans <= transfers[address_phase].trans;

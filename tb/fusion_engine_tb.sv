@@ -159,7 +159,7 @@ module fusion_engine_tb;
   bit request_build;
   bit request_clear;
   bit control_in_flight;
-  real control_issue;
+  real control_request_time;
   real build_time;
   bit model_miss;
   bit model_overlap;
@@ -600,7 +600,7 @@ module fusion_engine_tb;
     bit busy;
     t0 = $realtime;
     control_in_flight = 1;
-    control_issue = t0;
+    control_request_time = t0;
     ahb.write(ADDR_CONTROL, value, error);
     control_in_flight = 0;
     if (error)
