@@ -8,7 +8,6 @@ module sram_256x16 (
 );
 
   logic [15:0] macro_dout;
-  logic        read_q;
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -30,14 +29,10 @@ module sram_256x16 (
     .A_BIST_BM   (16'd0)
   );
 
+  // the macro holds its output until the next read, so the capture register at its
+  // pins takes it in every cycle and has no enable in front of it
   always_ff @(posedge clk) begin
-    read_q <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
 endmodule

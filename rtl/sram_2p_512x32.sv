@@ -9,7 +9,6 @@ module sram_2p_512x32 (
 );
 
   logic [31:0] macro_dout;
-  logic        read_q;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -48,17 +47,14 @@ module sram_2p_512x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // the macro holds its output until the next read, so the capture register at its
+  // pins takes it in every cycle and has no enable in front of it
   always_ff @(posedge clk) begin
-    read_q <= read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
   // the macro gives no defined result for a read and a write of one word in one cycle
-  no_read_write_collision: assert property (@(posedge clk) !(read && write && read_addr == write_addr));
+  // the ports are unknown until the synchronous reset has acted, so only known values count
+  no_read_write_collision: assert property (@(posedge clk) !((read & write) === 1'b1 && read_addr === write_addr));
 
 endmodule

@@ -8,4 +8,8 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist R
 read_def $::env(DEF)
 
 # cells and macros, without the supply grid
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution 2.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
