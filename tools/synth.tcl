@@ -36,7 +36,7 @@ read_sdc -read_dir [file dirname $::env(SDC_HELPER)] $::env(SDC_FILE)
 # instantiated clock gates stay, also those that are always open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_unit.txt

@@ -1,7 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
-SYNTH_THREADS ?= 4
-LAYOUT_THREADS ?= 4
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
 
 # synthesis: RTL to a flat netlist, with reports beside it
 define synthesize
@@ -28,4 +28,34 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define layout_script
 	ODB=$(2) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(1) > $(3) 2>&1
+endef
+
+# equivalence of a layout netlist with the RTL: $(1) work folder, whose in/ holds net.v and the
+# synthesis stages; the checker refuses paths through links, so it runs in the real folder
+EQCHECK ?= eqcheck
+EQCHECK_WALL_S ?= 3600
+define equivalence
+	$(GATESYN) ref --top $(DESIGN) --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),--lib $(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	--remove-port scan_out -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/net.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: '$(DESIGN)'" \
+	"verilog_design2_top: '$(DESIGN)'" \
+	"liberty_files: ['$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib']" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['pix_clk', 'fab_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"unread: spare" \
+	"hints: ['in/st']" \
+	"report_json: 'report.json'" \
+	"log_file: 'eqcheck.log'" \
+	"threads: $(SYNTH_THREADS)" \
+	"budget_wall_s: $(EQCHECK_WALL_S)" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
 endef
