@@ -52,6 +52,17 @@ set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set_output_delay {*}$outside -max 9.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
+# scan inputs, layout only
+# The layout flow times the scan paths in this mode, so that they get hold repair. The tester's
+# scan inputs then need the hold budget of the shift mode too, or the first flop of a chain is
+# left short of it.
+if {[info exists ::env(SCAN_PATHS_TIMED)]} {
+    set_input_delay {*}[at_mean_arrival pix_clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]
+        scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+        scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+    set_input_delay {*}[at_mean_arrival fab_clk] -min 0.0 [get_ports {scan_in[15]}]
+}
+
 # resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer in their
 # own domain, so only a bound on the wire to the synchronizer is kept and the hold check is dropped.

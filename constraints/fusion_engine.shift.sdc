@@ -49,3 +49,12 @@ set_input_delay {*}$outside -max 10.0 $fabric_inputs
 set_input_delay {*}$outside -min 0.0 $fabric_inputs
 set_output_delay {*}$outside -max 10.0 $fabric_outputs
 set_output_delay {*}$outside -min 0.0 $fabric_outputs
+
+# register bridge crossing
+# The two clocks come from separate tester pins with no fixed phase, and the request and
+# acknowledge still cross through two-flop synchronizers, so every path between the clocks is
+# bounded to one shift period and has no hold check, as in functional mode.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks pix_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks fab_clk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks pix_clk]
