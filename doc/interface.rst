@@ -176,8 +176,11 @@ must compute with the same integer arithmetic:
   Since ``STEP_Y`` <= 1.0, at most one line falls into each period. At r = 1 this is the period of A row m, and at
   r = 2 it is two periods ahead of the A row that the line images (a lead of 2r - 2 line periods).
 - Lines 0, 1 and 2 are delivered in distinct line periods, the last of them no later than the output period of
-  row 0. Line 0 may come no earlier than the output period of the previous frame's last row, and then only if
-  that row needs no more than three B lines of its own frame.
+  row 0. They may arrive while the previous frame's last rows are still being output, provided that no line they
+  replace is still needed by such a row, because each held line carries its frame and a row uses only lines of
+  its own frame. For example, at r = 2 with two periods of vertical blanking, line 0 at the full lead of two
+  periods comes in the output period of the previous frame's second-to-last row. That is allowed when the
+  previous frame's last two rows need only its last three lines.
 
 Within its line period, word w of a B line must arrive no earlier than cycle o + floor(w·65536 / ``STEP_X``) and
 no later than cycle o + floor(w·65536 / ``STEP_X``) + 4. Here o is the cycle in which ``a_de`` rises in the same
