@@ -44,14 +44,15 @@ define equivalence
 	"  - ['in/net.v', 'in/ref.v.boxes']" \
 	"verilog_design1_top: '$(DESIGN)'" \
 	"verilog_design2_top: '$(DESIGN)'" \
-	"liberty_files: ['$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib']" \
+	"liberty_files: ['$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$(foreach macro,$(MACROS),, '$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib')]" \
 	"mode: replace" \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: ['pix_clk', 'fab_clk']" \
 	"control_rule: off" \
 	"constants: {scan_en: 0}" \
-	"unread: spare" \
+	"reset: {pix_rst_n: 0, fab_rst_n: 0}" \
+	"reset_cycles: 3" \
 	"hints: ['in/st']" \
 	"report_json: 'report.json'" \
 	"log_file: 'eqcheck.log'" \
