@@ -3,6 +3,7 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -10,17 +11,22 @@ PYTHON_EXE ?= python3
 
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/scan_replace.tcl flow/fastroute.tcl
-PLACE_SCRIPTS := flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+	flow/scan_replace.tcl flow/fastroute.tcl flow/tracks.tcl
+PLACE_SCRIPTS := flow/capture_flops.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl
+ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl
+FINAL_DIR := $(FLOW_DIR)/final
 
 # port budgets in the SDC count from the clock arrival that the sign-off helper measures
 export SDC_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
 
 include tools/tools.mk
 
-.PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean
-all: flow
+.PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
+	cts route final signoff ci-flow ci-flow-selftest eqcheck signoff-bench ci check-targets check-targets-selftest
+all: final
 
 flow: place reports check-floorplan
 
@@ -60,10 +66,78 @@ $(FLOW_DIR)/placed.txt: $(FLOW_DIR)/placed.def
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1
 
+# clock tree, with timing repaired behind it
+cts: $(FLOW_DIR)/cts.txt
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/placed.def $(CTS_SCRIPTS) $(FUNC_SDC)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+
+$(FLOW_DIR)/cts.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
+	MODE=func SDC=$(FUNC_SDC) PARASITICS=placement \
+	$(call layout_script,flow/report_timing.tcl,$<,$(FLOW_DIR)/report_cts.log)
+	cp $(RESULTS)/4_cts_func.txt $@
+
+# global and detailed routing, the routed repair and the fill cells
+route: $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/congestion*.rpt
+	$(ORFS) route
+
+$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl constraints/$(DESIGN).%.sdc
+	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
+	$(call layout_script,flow/report_timing.tcl,$<,$(FLOW_DIR)/report_routed_$*.log)
+	cp $(RESULTS)/5_route_$*.txt $@
+
+# GDS and DEF for sign-off
+final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed.png
+
+$(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def &: $(RESULTS)/5_route.odb flow/final.mk
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+
+$(FLOW_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+
+# The gate for CI: the routed design at full size, held to the router's markers, the
+# constraints, the macros, the supplies, the wiring and the slack that signoff/pending allows.
+CHECK_ROUTED = $(PYTHON_EXE) scripts/check_routed.py --pending signoff/pending
+
+ci-flow: route
+	$(CHECK_ROUTED) $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt
+
+# one net without its wires must fail the gate
+ci-flow-selftest: $(RESULTS)/5_route.odb
+	mkdir -p $(BUILD)/selftest
+	OUT=$(BUILD)/selftest/unrouted.odb $(call layout_script,tests/cases/unrouted_net.tcl,$<,$(BUILD)/selftest/unrouted.log)
+	MODE=func SDC=$(FUNC_SDC) PARASITICS=extracted \
+	$(call layout_script,flow/report_timing.tcl,$(BUILD)/selftest/unrouted.odb,$(BUILD)/selftest/report_unrouted.log)
+	if $(CHECK_ROUTED) $(BUILD)/selftest/unrouted_func.txt > $(BUILD)/selftest/check_routed.log 2>&1; then \
+		echo "ci-flow passed an unrouted net"; exit 1; fi
+	grep -q "unrouted_nets" $(BUILD)/selftest/check_routed.log
+
+# equivalence of the routed netlist with the RTL, in functional mode: scan_en is held at 0 and
+# the scan outputs, which the RTL ties low, are compared in neither design
+EQ_DIR := $(BUILD)/eqcheck
+
+eqcheck: $(FINAL_DIR)/$(DESIGN).def
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(PYTHON_EXE) scripts/remove_ports.py --port scan_out $(RESULTS)/6_final.v > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
+	$(call equivalence,$(EQ_DIR))
+
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
 
-CHECK_FLOORPLAN = $(PYTHON_EXE) scripts/check_floorplan.py --netlist $(NETLIST) --config flow/config.mk \
+CHECK_FLOORPLAN = $(PYTHON_EXE) scripts/check_floorplan.py --netlist $(NETLIST) --config flow/config.mk flow/route.mk \
 	--routing flow/fastroute.tcl
 
 check-floorplan: $(FLOW_DIR)/placed.def
@@ -77,6 +151,35 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/flipped.def > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan passed a flipped macro"; exit 1; fi
 	grep -q "u_b_line2.*orientation" $(BUILD)/selftest/check.log
+
+# the front-end checks of the sign-off command: lock, design, bench, coverage and mutants
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-bench
+
+# continuous integration: every step above that a clean checkout can run, each reported
+ci:
+	bash scripts/ci.sh
+
+# the routed design held to the same targets, with spare cells, wiring layers and clock trees
+check-targets: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
+	$(CHECK_FLOORPLAN) --def $< --timing $(FLOW_DIR)/routed_func.txt
+
+# a skew over its bound, a design without spares and a wire on TopMetal1 must each fail
+check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
+	mkdir -p $(BUILD)/selftest
+	sed 's/^skew_pix_clk_slow_ns .*/skew_pix_clk_slow_ns 0.900/' $(FLOW_DIR)/routed_func.txt > $(BUILD)/selftest/skewed.txt
+	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/skewed.txt > $(BUILD)/selftest/skewed.log 2>&1; then \
+		echo "check-targets passed a skew of 0.9 ns"; exit 1; fi
+	grep -q "FAIL pix_clk slow: skew" $(BUILD)/selftest/skewed.log
+	sed 's/^\( *\)- spare_/\1- extra_/' $< > $(BUILD)/selftest/no_spares.def
+	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/no_spares.def > $(BUILD)/selftest/no_spares.log 2>&1; then \
+		echo "check-targets passed a design without spare cells"; exit 1; fi
+	grep -q "FAIL no spare cell groups" $(BUILD)/selftest/no_spares.log
+	awk '/^NETS / { nets = 1 } nets && / NEW Metal5 / && !done { sub(/ NEW Metal5 /, " NEW TopMetal1 "); done = 1 } { print }' \
+		$< > $(BUILD)/selftest/top_metal.def
+	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/top_metal.def > $(BUILD)/selftest/top_metal.log 2>&1; then \
+		echo "check-targets passed a wire on TopMetal1"; exit 1; fi
+	grep -q "FAIL signal wiring outside Metal1-Metal5" $(BUILD)/selftest/top_metal.log
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,6 +22,7 @@ export CORNERS = slow fast
 export CORE_UTILIZATION = 66
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 10
+export MAKE_TRACKS = $(scripts)/tracks.tcl
 export FASTROUTE_TCL = $(scripts)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_replace.tcl
 export IO_CONSTRAINTS = $(scripts)/pins.tcl
@@ -33,10 +34,10 @@ export PDN_TCL = $(scripts)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts)/capture_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(scripts)/after_global_place.tcl
 export POST_RESIZE_TCL = $(scripts)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(scripts)/release_capture_flops.tcl
 export SYNCHRONIZER_INSTANCES = u_sync_* *reset_sync*
 
-# routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+include $(scripts)/clock.mk $(scripts)/route.mk $(scripts)/final.mk

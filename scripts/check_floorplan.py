@@ -336,16 +336,109 @@ def check_chains(components, pins, nets, outputs, sync_pattern):
             f"{100 * spread:.1f}% from the mean (limit 5%)")
 
 
+SPARE = re.compile(r"spare_(\d+)_(\d+)_")
+SPARE_SHARE = 1.5
+SPARE_REACH = 80.0
+
+
+def check_spares(components, sizes):
+    groups = defaultdict(list)
+    cells = []
+    for name, (master, x, y, _) in components.items():
+        if x is None or master not in sizes or re.match(r"sg13g2_(fill|decap|antenna)", master):
+            continue
+        width, height = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        match = SPARE.match(name)
+        if match:
+            if master != "sg13g2_tielo":
+                groups[match.groups()].append(centre)
+        elif master.startswith("sg13g2_"):
+            cells.append((name, centre))
+    spares = sum(len(members) for members in groups.values())
+    instances = spares + len(cells)
+    if not groups:
+        fail("no spare cell groups")
+        return
+    share = 100.0 * spares / instances
+    (passed if share >= SPARE_SHARE else fail)(
+        f"{spares} spare cells in {len(groups)} groups, {share:.2f}% of {instances} instances (at least {SPARE_SHARE}%)")
+    bins = defaultdict(list)
+    for members in groups.values():
+        x = sum(point[0] for point in members) / len(members)
+        y = sum(point[1] for point in members) / len(members)
+        bins[(int(x // SPARE_REACH), int(y // SPARE_REACH))].append((x, y))
+    farthest, where = 0.0, None
+    for name, (x, y) in cells:
+        column, row = int(x // SPARE_REACH), int(y // SPARE_REACH)
+        near = [point for dx in (-1, 0, 1) for dy in (-1, 0, 1) for point in bins.get((column + dx, row + dy), [])]
+        nearest = min((((x - px) ** 2 + (y - py) ** 2) ** 0.5 for px, py in near), default=float("inf"))
+        if nearest > farthest:
+            farthest, where = nearest, name
+    (passed if farthest <= SPARE_REACH else fail)(
+        f"farthest cell from a spare group {farthest:.1f} um ({where}; at most {SPARE_REACH:g} um)")
+
+
+def check_wiring(path):
+    text = open(path).read()
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        fail("DEF has no NETS section")
+        return
+    layers = defaultdict(int)
+    for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", match.group(1)):
+        layers[layer] += 1
+    if not layers:
+        print("     no signal wiring in the DEF (placed design)")
+        return
+    outside = {layer: count for layer, count in layers.items() if layer not in LAYERS}
+    if outside:
+        fail(f"signal wiring outside Metal1-Metal5: {dict(outside)}")
+    else:
+        passed(f"signal wiring on {', '.join(sorted(layers))} only")
+
+
+def check_clocks(path, bounds):
+    figures = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            fail(f"{path}:{number}: unparsed line")
+            continue
+        figures[fields[0]] = fields[1]
+    for (clock, scene), (skew_limit, insertion_limit) in bounds.items():
+        latency = re.fullmatch(r"(-?[\d.]+)-(-?[\d.]+)", figures.get(f"latency_{clock}_{scene}_ns", ""))
+        skew = figures.get(f"skew_{clock}_{scene}_ns")
+        if latency is None or skew is None:
+            fail(f"{path} has no latency or skew of {clock} at the {scene} corner")
+            continue
+        late = float(latency.group(2))
+        ok = float(skew) <= skew_limit and late <= insertion_limit
+        (passed if ok else fail)(
+            f"{clock} {scene}: skew {float(skew):.3f} ns (at most {skew_limit:g}), "
+            f"insertion {late:.3f} ns (at most {insertion_limit:g})")
+
+
+# skew and insertion bounds by domain and corner, derived in the plan's clock tree section
+CLOCK_BOUNDS = {
+    ("pix_clk", "slow"): (0.60, 2.50), ("pix_clk", "fast"): (0.35, 1.25),
+    ("fab_clk", "slow"): (0.25, 1.20), ("fab_clk", "fast"): (0.15, 0.60),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+")
     parser.add_argument("--routing", required=True)
+    parser.add_argument("--timing", help="figures of the routed timing report, for clock skew and insertion")
     args = parser.parse_args()
 
     sizes, outputs = read_lefs()
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     die, rows, components, pins, nets = read_def(args.def_file)
     if not rows or not components:
         fail("DEF has no rows or no components")
@@ -356,6 +449,10 @@ def main():
     check_layers(settings, args.routing)
     pattern = "|".join(glob.replace("*", ".*") for glob in settings.get("SYNCHRONIZER_INSTANCES", "").split())
     check_chains(components, pins, nets, outputs, pattern)
+    check_spares(components, sizes)
+    check_wiring(args.def_file)
+    if args.timing:
+        check_clocks(args.timing, CLOCK_BOUNDS)
     print("FLOORPLAN CHECK " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 

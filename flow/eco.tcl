@@ -1,0 +1,16 @@
+# Last repair on the routed design, on extracted wires: only a round that improves timing is
+# kept, and its wires are routed again before the fill cells go in. The constraints are those
+# written after the clock tree, with the port budgets taken from its arrival.
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set setup_margin 0.02
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup $hold]
+if {$setup < $setup_margin || $hold < 0.0} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin 0.02 \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Holds the routed design's figures to zero faults and to the slack that signoff/pending allows."""
+import argparse
+import re
+import sys
+
+FAULTS = ["router_violations", "unconstrained_endpoints", "illegal_macros", "unconnected_supply_pins", "unrouted_nets"]
+SLACKS = {"setup_wns_ns": "setup", "hold_wns_ns": "hold"}
+
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        figures[fields[0]] = fields[1]
+    return figures
+
+
+def read_pending(path):
+    keys = set()
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("reports", nargs="+")
+    args = parser.parse_args()
+    pending = read_pending(args.pending)
+
+    failed = 0
+    for report in args.reports:
+        mode = re.search(r"_(\w+)\.txt$", report)
+        mode = mode.group(1) if mode else "func"
+        figures = read_figures(report)
+        for key in FAULTS + list(SLACKS):
+            if key not in figures:
+                print(f"FAIL {mode} {key}: missing from {report}")
+                failed += 1
+        for key in FAULTS:
+            if key in figures and int(figures[key]) != 0:
+                print(f"FAIL {mode} {key} {figures[key]}")
+                failed += 1
+        for key, check in SLACKS.items():
+            if key not in figures:
+                continue
+            slack = float(figures[key])
+            name = f"routed_{check}_slack" if mode == "func" else f"routed_{mode}_{check}_slack"
+            if slack >= 0.0:
+                print(f"ok   {mode} {check} slack {slack:.3f} ns")
+            elif name in pending:
+                print(f"PENDING {mode} {check} slack {slack:.3f} ns, listed as {name}")
+            else:
+                print(f"FAIL {mode} {check} slack {slack:.3f} ns, not listed as {name} in {args.pending}")
+                failed += 1
+    print("ROUTED CHECK " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
