@@ -35,8 +35,21 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the AHB-Lite slave treats every beat as a single transfer and has no protection checks"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ start the same transfer, and IDLE and BUSY the same zero-wait OKAY, so only htrans[1] decides"
+
+[[allow]]
+what = "unread_input"
+names = ["b_hsync"]
+reason = "b_hsync rises with a_hsync by specification, so line periods of both channels are counted from a_hsync alone"
+
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a two-flop synchronizer in their own domain"
+
+[decks]
+extra_rules = false
