@@ -94,7 +94,9 @@ column gives the findings of the design review that each run covers.
      - as above
      - 1
    * - ``test=ratio2,seed=4``
-     - as above at ratio 2, with exactly two blanking periods and B's line 0 as early as allowed
+     - as above at ratio 2, with exactly two blanking periods and each of B's lines 0 to 2 as early as the window
+       allows; then two frames of 1000 rows over 500 B lines at offset 0, in which the next frame's line 0 comes in
+       the output period of row 998 and rows 998 and 999 are compared with the model
      - as above
      - 1, 10
    * - ``test=ratio12,seed=5``
@@ -174,6 +176,82 @@ Resets at power-up
 
 Both resets are pulsed twice at the start of a run. In a two-state simulator a synchronized reset starts at 0, so
 a flop behind it sees no falling edge at the first pulse and keeps its initial value where its clock is gated off.
+
+Netlist simulations
+-------------------
+
+Two short simulations run on the routed netlist in the simulator, in four states, from X, with the kit's cell
+and memory models and without timing. They are make targets with their testbenches in ``tests/netlist``. The
+netlist and the chain list default to the flow's ``6_final.v`` and ``scan_chains.txt``, and the make variables
+``SIM_NETLIST`` and ``SCAN_CHAINS`` select others.
+
+Scan flush
+~~~~~~~~~~
+
+With ``test_mode`` and ``scan_en`` at 1 and both resets released, both clocks run at 25 MHz and every chain is
+shifted on its own clock with a pseudo-random sequence of 1024 bits of its own, longer than the longest chain.
+``scan_out[i]`` must return the sequence after exactly the length that the flow's chain list gives for chain i.
+The chain table of the testbench is generated from that list into the build folder
+(``tests/netlist/scan_chains.py``), which must name each of the 16 chains once. A failing chain is reported with
+the delay after which its sequence was seen, if any.
+
+Reset from X
+~~~~~~~~~~~~
+
+Both resets are low from time 0 with ``test_mode`` and ``scan_en`` at 0, and the clocks start 5 ns later. The
+outputs below are checked at 2 ns, before any clock edge, then at every falling edge of their own clock through
+8 ``fab_clk`` cycles of reset, the release of ``pix_rst_n``, the release of ``fab_rst_n`` one cycle later and 24
+``fab_clk`` cycles after it. ``ahb_hrdata`` is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Must be
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - ``fab_clk``
+     - 0 or 1
+   * - ``out_vsync``, ``out_hsync``, ``out_de``, ``out_data``
+     - ``pix_clk``
+     - 0 or 1 in every bit
+   * - ``scan_out``
+     - both
+     - 0
+
+A register without its reset becomes known at its first clock edge in reset, because its input is known by then,
+so only the check before the first edge finds it.
+
+Results
+~~~~~~~
+
+Each self-test builds a faulty copy of the netlist with ``tests/netlist/netlist_fault.py`` and expects the check to
+fail on the fault alone. The figures are from run R05, whose routed netlist has 16 chains
+of 911 or 912 flops on ``pix_clk`` and 91 on ``fab_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result
+     - Wall time
+   * - ``scan-flush``
+     - routed netlist
+     - every chain returns its sequence after its listed length
+     - 7 s
+   * - ``scan-flush-selftest``
+     - scan output of chain 7 moved from its last flop to that flop's scan input
+     - chain 7 alone fails, its sequence seen after 911 cycles against 912
+     - 9 s
+   * - ``reset-x``
+     - routed netlist
+     - every output known, ``scan_out`` 0
+     - 1 s
+   * - ``reset-x-selftest``
+     - resets tied high on the registers behind ``out_de`` and ``ahb_hreadyout``
+     - ``out_de``, ``ahb_hreadyout`` and ``ahb_hresp`` unknown at the assertion
+     - 5 s
 
 Not checked
 -----------

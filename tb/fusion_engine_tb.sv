@@ -1056,7 +1056,7 @@ module fusion_engine_tb;
     $display("FIGURE lane_pixels_per_cycle %0.4f", figure);
   endtask
 
-  task automatic test_ratio(int step, int blank, int first_line_mode);
+  task automatic test_ratio(int step, int blank, int first_line_mode, int tall_height);
     frame_data frames[$];
     int trim;
     int a_width;
@@ -1093,7 +1093,48 @@ module fusion_engine_tb;
       run_and_wait(frames, 4, 4);
       expect_sticky(0, 0);
     end
+    if (tall_height > 0)
+      tall_frames(step, tall_height);
     check_some_hist(16);
+  endtask
+
+  // Two tall frames at offset 0 with B exactly as high as the rows image. The next frame's line 0 must come in
+  // the output period of the second-to-last row, while the last two rows still use the old frame's last lines.
+  task automatic tall_frames(int step, int a_height);
+    frame_data frames[$];
+    int line_position;
+    int row_position;
+    int earlier_mismatches;
+    configure(random.range(1, 4), a_height, step, step, 0, 0, random.range(0, 1), 2, 48, random.range(4, 12));
+    for (int f = 0; f < 2; f++) begin
+      frames.push_back(new_frame(2));
+      frames[f].first_line_mode = 1;
+    end
+    run_frames(frames, 4, 4);
+
+    line_position = -1;
+    row_position = -1;
+    foreach (pending_periods[i]) begin
+      if (pending_periods[i].frame == frames[0] && pending_periods[i].row == a_height - 2)
+        row_position = i;
+      if (pending_periods[i].b_frame == frames[1] && pending_periods[i].b_line == 0)
+        line_position = i;
+    end
+    if (line_position != row_position + 2)
+      fail($sformatf("plan: line 0 of frame %0d is %0d periods after row %0d of frame %0d, not 2", frames[1].id,
+                     line_position - row_position, a_height - 2, frames[0].id));
+
+    wait_output_row(frames[0], a_height - 3, frames[0].a_width);
+    earlier_mismatches = mismatches;
+    wait_output_done(frames[0]);
+    $display("%t rows %0d and %0d of frame %0d over B lines %0d to %0d, line 0 of frame %0d alongside: %0d mismatches",
+             $realtime, a_height - 2, a_height - 1, frames[0].id, model.row_tap(a_height - 2, 0, model.b_height),
+             model.b_height - 1, frames[1].id, mismatches - earlier_mismatches);
+    if (mismatches != earlier_mismatches)
+      fail($sformatf("last rows of frame %0d differ from the model", frames[0].id));
+    wait_output_done(frames[1]);
+    wait_idle();
+    expect_sticky(0, 0);
   endtask
 
   task automatic test_late();
@@ -1982,10 +2023,10 @@ module fusion_engine_tb;
     $display("%t test %s seed %0d", $realtime, test_name, seed);
     case (test_name)
       "workload": test_workload();
-      "ratio1": test_ratio('h10000, 3, 0);
-      "ratio15": test_ratio('hAAAA, 3, 0);
-      "ratio2": test_ratio('h8000, 2, 1);
-      "ratio12": test_ratio('hD555, 3, 0);
+      "ratio1": test_ratio('h10000, 3, 0, 0);
+      "ratio15": test_ratio('hAAAA, 3, 0, 0);
+      "ratio2": test_ratio('h8000, 2, 1, 1000);
+      "ratio12": test_ratio('hD555, 3, 0, 0);
       "b_late": test_late();
       "histogram": test_histogram();
       "build": test_build();

@@ -163,6 +163,45 @@ package fusion_tb_pkg;
     schedule_words(plan[index], frame.b_width, step_x, random, 4);
   endfunction
 
+  // whether every row of the previous frame still finds its lines if a line of another frame comes in period index
+  function automatic bit keeps_previous_rows(fusion_model model, line_period plan[], int index, frame_data previous,
+                                             int previous_row0);
+    int period;
+    int taken;
+    int low;
+    int high;
+    if (previous.no_b)
+      return 1;
+    for (int k = 0; k < previous.a_height; k++) begin
+      period = previous_row0 + k + 2;
+      if (period < index || period >= plan.size())
+        continue;
+      low = 1;
+      high = 0;
+      taken = 0;
+      for (int i = period; i >= 0 && taken < 4; i--) begin
+        if (i != index && plan[i].b_line < 0)
+          continue;
+        taken++;
+        if (i == index || plan[i].b_frame != previous)
+          continue;
+        if (high < low) begin
+          low = plan[i].b_line;
+          high = plan[i].b_line;
+        end else begin
+          if (plan[i].b_line < low)
+            low = plan[i].b_line;
+          if (plan[i].b_line > high)
+            high = plan[i].b_line;
+        end
+      end
+      if (high < low || model.row_tap(k, 0, previous.b_height) < low ||
+          model.row_tap(k, TAPS - 1, previous.b_height) > high)
+        return 0;
+    end
+    return 1;
+  endfunction
+
   // line periods of a run of frames, with every B line at its lead
   function automatic void plan_frames(fusion_model model, random_source random, frame_data frames[$],
                                       int period_length, int length_jitter, int de_offset, int lead_in,
@@ -170,12 +209,14 @@ package fusion_tb_pkg;
     line_period plan[];
     int total;
     int row0;
+    int previous_row0;
     int previous_last_row;
     int previous_last_line;
     int previous_needs;
     int earliest;
     int first;
     int b_start;
+    int early_end;
     int lead;
     int index;
 
@@ -188,6 +229,7 @@ package fusion_tb_pkg;
                     (random.range(0, 3) == 0) ? random.range(1, de_offset + 8) : random.range(1, 4), de_offset);
 
     row0 = lead_in;
+    previous_row0 = -100;
     previous_last_row = -100;
     previous_last_line = -1;
     previous_needs = 0;
@@ -205,25 +247,49 @@ package fusion_tb_pkg;
       end
 
       if (!frame.no_b) begin
-        if (f == 0)
-          earliest = row0 - 3;
-        else
-          earliest = previous_last_row + 2 + ((previous_needs > 3) ? 1 : 0);
-        if (earliest <= previous_last_line)
-          earliest = previous_last_line + 1;
-        if (earliest > row0)
-          $fatal(1, "plan: no room for the first B lines of frame %0d", frame.id);
-        case (frame.first_line_mode)
-          1: first = earliest;
-          2: first = row0;
-          default: first = random.range(earliest, row0);
-        endcase
-        b_start = first;
-        if (first == row0 && row0 - 1 > previous_last_line && row0 - 1 > previous_last_row)
-          b_start = row0 - 1;
-        plan[b_start].b_vsync = 1;
-        for (int m = 0; m < 3 && m < frame.b_height; m++)
-          place_line(plan, first + m, frame, m, model.step_x, random);
+        if (frame.first_line_mode == 1 && f > 0) begin
+          // Lines 0 to 2 each go into the first period after the previous frame's last row in which every
+          // remaining row of that frame still finds its own lines among the four newest.
+          index = previous_last_row + 1;
+          if (index <= previous_last_line)
+            index = previous_last_line + 1;
+          first = index;
+          for (int m = 0; m < 3 && m < frame.b_height; m++) begin
+            while (!keeps_previous_rows(model, plan, index, frames[f - 1], previous_row0)) begin
+              index++;
+              if (index > row0 + m)
+                $fatal(1, "plan: no room for line %0d of frame %0d", m, frame.id);
+            end
+            if (m == 0)
+              first = index;
+            place_line(plan, index, frame, m, model.step_x, random);
+            early_end = index;
+            index++;
+          end
+          plan[first].b_vsync = 1;
+        end else begin
+          if (f == 0)
+            earliest = row0 - 3;
+          else
+            earliest = previous_last_row + 2 + ((previous_needs > 3) ? 1 : 0);
+          if (earliest <= previous_last_line)
+            earliest = previous_last_line + 1;
+          if (earliest > row0)
+            $fatal(1, "plan: no room for the first B lines of frame %0d", frame.id);
+          case (frame.first_line_mode)
+            1: first = earliest;
+            2: first = row0;
+            default: first = random.range(earliest, row0);
+          endcase
+          b_start = first;
+          if (first == row0 && row0 - 1 > previous_last_line && row0 - 1 > previous_last_row)
+            b_start = row0 - 1;
+          plan[b_start].b_vsync = 1;
+          for (int m = 0; m < 3 && m < frame.b_height; m++) begin
+            place_line(plan, first + m, frame, m, model.step_x, random);
+            early_end = first + m;
+          end
+        end
         for (int m = 3; m < frame.b_height; m++) begin
           lead = model.lead_row(m, frame.a_height);
           if (lead < 0)
@@ -233,8 +299,9 @@ package fusion_tb_pkg;
         end
         previous_last_line = (frame.b_height > 3) ?
                              row0 + model.lead_row(frame.b_height - 1, frame.a_height) + 2 + frame.late_lines :
-                             first + frame.b_height - 1;
+                             early_end;
       end
+      previous_row0 = row0;
       previous_last_row = row0 + frame.a_height - 1;
       previous_needs = model.row_needs(frame.a_height - 1, frame.b_height);
       row0 += frame.a_height;
