@@ -12,17 +12,18 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-FLOORPLAN_SCRIPTS := flow/config.mk flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/parasitics.tcl flow/extraction.tcl flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/scan_replace.tcl flow/fastroute.tcl flow/tracks.tcl
 PLACE_SCRIPTS := flow/capture_flops.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl
-ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl
+ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl
 FINAL_DIR := $(FLOW_DIR)/final
 
 # port budgets in the SDC count from the clock arrival that the sign-off helper measures
 export SDC_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
 
 include tools/tools.mk
+include tests/netlist/netlist.mk
 
 .PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
 	cts route final signoff ci-flow ci-flow-selftest eqcheck signoff-bench ci check-targets check-targets-selftest
@@ -85,7 +86,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/congestion*.rpt
 	$(ORFS) route
 
-$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl constraints/$(DESIGN).%.sdc
+$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc
 	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$<,$(FLOW_DIR)/report_routed_$*.log)
 	cp $(RESULTS)/5_route_$*.txt $@
@@ -103,8 +104,14 @@ $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def &: $(RESULTS)/5_route.odb 
 $(FLOW_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1
 
-signoff: final
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+# the sign-off command on the whole design, then the project's own checks of what it does not measure
+OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest
+
+signoff: final $(FLOW_DIR)/routed_func.txt
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # The gate for CI: the routed design at full size, held to the router's markers, the
 # constraints, the macros, the supplies, the wiring and the slack that signoff/pending allows.

@@ -17,6 +17,7 @@ export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_slo
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(scripts)/parasitics.tcl
 
 # floorplan
 export CORE_UTILIZATION = 66

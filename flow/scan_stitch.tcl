@@ -153,12 +153,22 @@ foreach clock [dict keys $chain_counts] {
 proc stitch_chain {chain names} {
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set core [$block getCoreArea]
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input connect $net
     }
+
+    # port buffers: the chains come after the flow buffers the ports, and repair must keep them
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [[[lindex [$input getBPins] 0] getBBox] xMin] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     foreach name $names {
         set inst [$block findInst $name]
         [$inst findITerm SCD] connect $net
@@ -188,13 +198,18 @@ proc stitch_chain {chain names} {
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm X] connect $gated
-    $output connect $gated
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm X] connect $port_net
+    $output connect $port_net
 
-    set pin [lindex [$output getBPins] 0]
-    set box [$pin getBBox]
-    set core [$block getCoreArea]
-    $gate setLocation [$box xMin] [$core yMin]
-    $gate setPlacementStatus PLACED
+    set x [[[lindex [$output getBPins] 0] getBBox] xMin]
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x [$core yMin]
+        $inst setPlacementStatus PLACED
+    }
+    $buffer setDoNotTouch 1
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
