@@ -51,21 +51,25 @@ foreach line [split [read $report] \n] {
 close $report
 puts $out "unconstrained_endpoints $unconstrained"
 
-# clock latency and skew per domain
+# clock latency and skew per domain, over the clock pins of registers and macros: a clock gate is
+# clocked ahead of its own registers by design, so its pin is left out of the spread
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene > $stem.latency_$scene
     report_clock_skew -setup -scenes $scene > $stem.skew_$scene
-    set report [open $stem.latency_$scene]
-    set clock ""
-    foreach line [split [read $report] \n] {
-        regexp {^Clock (\S+)} $line -> clock
-        if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency} $line -> early late] && ![info exists seen($clock,$scene)]} {
-            set seen($clock,$scene) 1
-            puts $out [format "latency_%s_%s_ns %.3f-%.3f" $clock $scene $early $late]
-            puts $out [format "skew_%s_%s_ns %.3f" $clock $scene [expr {$late - $early}]]
+}
+foreach clock {pix_clk fab_clk} {
+    foreach scene {slow fast} property {arrival_max_rise arrival_min_rise} {
+        set early 1e9
+        set late -1e9
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set arrival [get_property $pin $property]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+            set early [expr {min($early, $arrival)}]
+            set late [expr {max($late, $arrival)}]
         }
+        puts $out [format "latency_%s_%s_ns %.3f-%.3f" $clock $scene $early $late]
+        puts $out [format "skew_%s_%s_ns %.3f" $clock $scene [expr {$late - $early}]]
     }
-    close $report
 }
 source [file join [file dirname [info script]] clock_order.tcl]
 report_sram_clock_order $stem.sram_order

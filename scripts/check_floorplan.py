@@ -421,7 +421,7 @@ def check_clocks(path, bounds):
 
 # skew and insertion bounds by domain and corner, derived in the plan's clock tree section
 CLOCK_BOUNDS = {
-    ("pix_clk", "slow"): (0.80, 3.00), ("pix_clk", "fast"): (0.40, 1.50),
+    ("pix_clk", "slow"): (0.60, 3.00), ("pix_clk", "fast"): (0.30, 1.50),
     ("fab_clk", "slow"): (0.30, 1.50), ("fab_clk", "fast"): (0.15, 0.75),
 }
 
