@@ -53,3 +53,19 @@ reason = "asynchronous resets, released through a two-flop synchronizer in their
 
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
+reason = "four-phase handshake of the register bridge: each line is held until the other side answers, and enters the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.address_hold", "u_register_bridge.wdata_hold", "u_register_bridge.write_hold"]
+reason = "held from before the request rises until the acknowledge is seen, and read by the pixel side only on a rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.reg_rdata", "u_control_registers.reg_error"]
+to = ["u_register_bridge.ahb_hrdata", "u_register_bridge.state"]
+reason = "held from before the acknowledge rises until the request falls, and taken by the fabric side only while the synchronized acknowledge is high"
