@@ -85,7 +85,9 @@ module lane #(
   logic [3:0]  class_value;
 
   // lane clock gate
-  assign lane_active = pix_valid | (|valid);
+  // The gate also runs while the synchronous reset is asserted: a lane that powers up with its valid
+  // bits clear would otherwise close the gate before the reset reaches its loop and lookup registers.
+  assign lane_active = pix_valid | (|valid) | ~sync_rst_n;
 
   clock_gate u_clock_gate (
     .clk       (clk),
