@@ -177,6 +177,12 @@ Resets at power-up
 Both resets are pulsed twice at the start of a run. In a two-state simulator a synchronized reset starts at 0, so
 a flop behind it sees no falling edge at the first pulse and keeps its initial value where its clock is gated off.
 
+The testbench drives only the ports, so it can't place the design in a chosen power-up state. States in which a
+gated block starts with its clock gate closed and its synchronous reset released are reached only by the sign-off
+command's gate-level runs from random starts, at about one start in nine for the lanes' gates. Such a start made
+the lanes keep their power-up loop and lookup registers through reset (runs R05 and R08), which the lane gate now
+prevents by opening on the synchronous reset. No directed test holds that state.
+
 Netlist simulations
 -------------------
 
@@ -226,8 +232,8 @@ Results
 ~~~~~~~
 
 Each self-test builds a faulty copy of the netlist with ``tests/netlist/netlist_fault.py`` and expects the check to
-fail on the fault alone. The figures are from run R05, whose routed netlist has 16 chains
-of 911 or 912 flops on ``pix_clk`` and 91 on ``fab_clk``.
+fail on the fault alone. The figures are from run R05, whose routed netlist has 16 chains of
+911 or 912 flops on ``pix_clk`` and 91 on ``fab_clk``.
 
 .. list-table::
    :header-rows: 1
