@@ -1353,6 +1353,13 @@ module fusion_engine_tb;
       write_register(ADDR_VCOEF + 4 * i, (i % 3 == 0) ? 32'hFFFF_F800 | random.next() : random.next());
     for (int i = 0; i < 2 * PHASES * TAPS; i++)
       check_register(ADDR_VCOEF + 4 * i);
+
+    // taps again in descending order, so that every tap is followed by a write to another tap of its phase in
+    // one of the two passes and a write that also reaches a neighbouring tap shows in the read-back
+    for (int i = 2 * PHASES * TAPS - 1; i >= 0; i--)
+      write_register(ADDR_VCOEF + 4 * i, random.next());
+    for (int i = 0; i < 2 * PHASES * TAPS; i++)
+      check_register(ADDR_VCOEF + 4 * i);
     write_register(ADDR_VCOEF + 4 * 5, 32'h0000_0800);
     check_register(ADDR_VCOEF + 4 * 5);
     write_register(ADDR_HCOEF + 4 * 7, 32'h0000_07FF);
