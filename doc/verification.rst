@@ -103,7 +103,9 @@ column gives the findings of the design review that each run covers.
      - 1, 11
    * - ``test=b_late,seed=6``
      - B lines one period late and a frame without B, both bit-exact with the nearest-line rule;
-       ``WINDOW_MISS`` set, kept by a write of 0 and cleared by a write of 1
+       ``WINDOW_MISS`` set, kept by a write of 0 and cleared by a write of 1; then two frames whose ``a_de``
+       offsets are 6 and 15 cycles, with line 0 of the second frame in the output period of the first frame's last
+       row, so that it arrives while that row is read
      - The lead of channel B; Vertical filter; Registers
      - 1
    * - ``test=histogram,seed=7``
@@ -166,6 +168,9 @@ Where the specification leaves a choice, the testbench takes the reading below a
   at least 546 cycles after a build starts.
 - A ``FLOOR`` write during a build changes the class of a bin only as far as that one floor moves, so every class
   after the build is the class with the old floor or the class with the new one.
+- In a period without an A row, the ``a_de`` offset that times a B line's words is that of the A frame that the
+  period belongs to. The runs that change the offset between frames put the next frame's line 0 into the period
+  in which its ``a_vsync`` rises, where the offset of that frame applies while a row of the frame before is output.
 - The slave follows AHB-Lite on a shared bus: it takes an address phase only while ``ahb_hready`` is 1, and ignores
   one with ``ahb_hsel`` 0.
 

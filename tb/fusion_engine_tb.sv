@@ -1130,7 +1130,61 @@ module fusion_engine_tb;
     frames.push_back(new_frame(3));
     run_and_wait(frames, 4, 4);
     expect_sticky(0, 0);
+
+    // line 0 of the next frame under the last row, with an a_de offset later than the row's
+    run_offset_change(6, 15);
   endtask
+
+  // two frames with different a_de offsets, the second one's B line 0 in the output period of the first one's
+  // last row, which needs only three lines
+  task automatic run_offset_change(int first, int second);
+    frame_data frames[$];
+    int offsets[];
+    int shared;
+    configure(16, 10, 'hAAAA, 'hAAAA, 'h4000, 'h2000, 0, 1, 48, first);
+    for (int f = 0; f < 2; f++) begin
+      frames.push_back(new_frame(2));
+      frames[f].first_line_mode = 1;
+    end
+    run_frames(frames, 4, 4);
+    offsets = '{first, second};
+    shared = frame_offsets(frames, offsets);
+    if (shared != 1)
+      fail($sformatf("bench: %0d B lines under a row of the frame before, expected 1", shared));
+    wait_output_done(frames[1]);
+    wait_idle();
+    expect_sticky(0, 0);
+  endtask
+
+  // a_de offset of each planned frame, with the words of every B line moved to its own frame's offset; returns
+  // the number of B lines that arrive in the output period of a row of another frame
+  function automatic int frame_offsets(frame_data frames[$], int offsets[]);
+    line_period period;
+    frame_data owner;
+    int shared;
+    int least;
+    shared = 0;
+    foreach (pending_periods[i]) begin
+      period = pending_periods[i];
+      owner = (period.frame != null) ? period.frame : period.b_frame;
+      if (period.frame != null && period.b_frame != null && period.b_frame != period.frame)
+        fail($sformatf("bench: period %0d holds a row and a B line of different frames", i));
+      foreach (frames[f])
+        if (frames[f] == owner)
+          period.de_offset = offsets[f];
+      least = period.de_offset + model.a_width + 40;
+      if (period.b_line >= 0 && least < period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6)
+        least = period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6;
+      if (period.length < least)
+        period.length = least;
+      if (period.b_line >= 0) begin
+        schedule_words(period, model.b_width, model.step_x, random, 4);
+        if (i >= 2 && pending_periods[i - 2].frame != null && pending_periods[i - 2].frame != period.b_frame)
+          shared++;
+      end
+    end
+    return shared;
+  endfunction
 
   function automatic int pattern_joint(int row, int group, int lane, int frame, int alphabet[]);
     int phase;
