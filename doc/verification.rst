@@ -180,6 +180,40 @@ Resets at power-up
 Both resets are pulsed twice at the start of a run. In a two-state simulator a synchronized reset starts at 0, so
 a flop behind it sees no falling edge at the first pulse and keeps its initial value where its clock is gated off.
 
+Surviving mutants
+-----------------
+
+The mutant run of the sign-off command leaves the mutants below alive. Each one is equivalent at the ports under
+the stimulus that the specification allows, for the reason given.
+
+``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
+   ``tap_source`` then follows the live or the held window in every cycle instead of being taken 5 cycles after the
+   slot, while ``live_row``, ``zero_row`` and ``window_miss`` are still taken at that point. Both windows are
+   settled 4 cycles after the slot, and the first tap samples that the filter uses are routed 6 cycles after it,
+   so the two agree unless a B line begins after the choice and before the row's reads end. With the word timing
+   of the specification that happens only to a line of the next frame whose ``a_de`` offset is later than the
+   row's (the end of ``b_late``). Such a line replaces a line that the row does not use, so the live window gives
+   every tap the same source as the held one.
+
+``~write`` stuck at 1 at ``A_REN`` of a decision table macro (``sram_256x16``)
+   A write then also drives the written word onto the macro's output instead of leaving the last read word there.
+   The lane uses the macro output only two cycles after a read of its own, for the class of a pixel and for an AHB
+   read, and a write in the cycle after a read reaches the capture register one cycle too late to matter. A read
+   and a write never fall in the same cycle, because builds and ``TABLE`` transfers take place only while no output
+   frame is in progress and an accepted transfer meets no builder access.
+
+``b_de_stage`` never reset (``input_stage``)
+   Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
+   clock edge of the reset. Before that edge ``b_word_valid`` is still 0, because ``b_taken`` is reset
+   asynchronously and masks the flop.
+
+``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
+   The enable is the OR of the seven stage flags, one for each register stage from the tap select to ``lane_b``, so
+   every group that enters the filter is clocked through to ``lane_b`` with the gate as designed. With the gate
+   always open the pipeline also runs between rows and recomputes the last group, but those values reach
+   ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
+   valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
+
 Not checked
 -----------
 
