@@ -119,7 +119,8 @@ column gives the findings of the design review that each run covers.
        ``CONTROL.BUILD``), an ``ACCUMULATE`` change in mid-frame, a second build request ignored, a frame starting
        during a build (class 0, not counted, ``BUILD_OVERLAP``); all counts and tables read back; a build with
        floors in no order and summed counts above 0xFFFF; a ``FLOOR`` write during a build, after which every class
-       follows either the old or the new floor
+       follows either the old or the new floor; odd floors with the summed count of an even bin one below,
+       equal to or one above each one and that of an odd bin equal to it
      - Frames and requests; The table builder
      - 4
    * - ``test=ahb,seed=9``

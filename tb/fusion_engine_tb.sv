@@ -1348,6 +1348,21 @@ module fusion_engine_tb;
     other.build(0);
     wait_build_done();
     check_tables_either(other);
+
+    // odd floors, even bins one below, on and one above each, odd bins on it, so that bit 0 of both sums counts
+    for (int f = 0; f < FLOORS; f++)
+      write_register(ADDR_FLOOR + 4 * f, 4 * f + 3);
+    for (int i = 0; i < 3 * FLOORS; i++) begin
+      int level;
+      int unsigned low;
+      level = 4 * (i / 3) + 3;
+      low = level + i % 3 - 1;
+      for (int lane = 0; lane < LANES; lane++)
+        hist_write(lane, i, (lane == i % LANES) ? {16'(level), 16'(low)} : 32'h0, error);
+    end
+    control_write(32'h2);
+    wait_build_done();
+    check_all_tables();
   endtask
 
   task automatic check_tables_either(fusion_model other);
