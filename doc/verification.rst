@@ -105,7 +105,9 @@ column gives the findings of the design review that each run covers.
      - 1, 11
    * - ``test=b_late,seed=6``
      - B lines one period late and a frame without B, both bit-exact with the nearest-line rule;
-       ``WINDOW_MISS`` set, kept by a write of 0 and cleared by a write of 1
+       ``WINDOW_MISS`` set, kept by a write of 0 and cleared by a write of 1; then two frames whose ``a_de``
+       offsets are 6 and 15 cycles, with line 0 of the second frame in the output period of the first frame's last
+       row, so that it arrives while that row is read
      - The lead of channel B; Vertical filter; Registers
      - 1
    * - ``test=histogram,seed=7``
@@ -119,7 +121,8 @@ column gives the findings of the design review that each run covers.
        ``CONTROL.BUILD``), an ``ACCUMULATE`` change in mid-frame, a second build request ignored, a frame starting
        during a build (class 0, not counted, ``BUILD_OVERLAP``); all counts and tables read back; a build with
        floors in no order and summed counts above 0xFFFF; a ``FLOOR`` write during a build, after which every class
-       follows either the old or the new floor
+       follows either the old or the new floor; odd floors with the summed count of an even bin one below,
+       equal to or one above each one and that of an odd bin equal to it
      - Frames and requests; The table builder
      - 4
    * - ``test=ahb,seed=9``
@@ -168,6 +171,9 @@ Where the specification leaves a choice, the testbench takes the reading below a
   at least 546 cycles after a build starts.
 - A ``FLOOR`` write during a build changes the class of a bin only as far as that one floor moves, so every class
   after the build is the class with the old floor or the class with the new one.
+- In a period without an A row, the ``a_de`` offset that times a B line's words is that of the A frame that the
+  period belongs to. The runs that change the offset between frames put the next frame's line 0 into the period
+  in which its ``a_vsync`` rises, where the offset of that frame applies while a row of the frame before is output.
 - The slave follows AHB-Lite on a shared bus: it takes an address phase only while ``ahb_hready`` is 1, and ignores
   one with ``ahb_hsel`` 0.
 
@@ -258,6 +264,40 @@ fail on the fault alone. The figures are from run R05, whose routed netlist has 
      - resets tied high on the registers behind ``out_de`` and ``ahb_hreadyout``
      - ``out_de``, ``ahb_hreadyout`` and ``ahb_hresp`` unknown at the assertion
      - 5 s
+
+Surviving mutants
+-----------------
+
+The mutant run of the sign-off command leaves the mutants below alive. Each one is equivalent at the ports under
+the stimulus that the specification allows, for the reason given.
+
+``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
+   ``tap_source`` then follows the live or the held window in every cycle instead of being taken 5 cycles after the
+   slot, while ``live_row``, ``zero_row`` and ``window_miss`` are still taken at that point. Both windows are
+   settled 4 cycles after the slot, and the first tap samples that the filter uses are routed 6 cycles after it,
+   so the two agree unless a B line begins after the choice and before the row's reads end. With the word timing
+   of the specification that happens only to a line of the next frame whose ``a_de`` offset is later than the
+   row's (the end of ``b_late``). Such a line replaces a line that the row does not use, so the live window gives
+   every tap the same source as the held one.
+
+``~write`` stuck at 1 at ``A_REN`` of a decision table macro (``sram_256x16``)
+   A write then also drives the written word onto the macro's output instead of leaving the last read word there.
+   The lane uses the macro output only two cycles after a read of its own, for the class of a pixel and for an AHB
+   read, and a write in the cycle after a read reaches the capture register one cycle too late to matter. A read
+   and a write never fall in the same cycle, because builds and ``TABLE`` transfers take place only while no output
+   frame is in progress and an accepted transfer meets no builder access.
+
+``b_de_stage`` never reset (``input_stage``)
+   Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
+   clock edge of the reset. Before that edge ``b_word_valid`` is still 0, because ``b_taken`` is reset
+   asynchronously and masks the flop.
+
+``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
+   The enable is the OR of the seven stage flags, one for each register stage from the tap select to ``lane_b``, so
+   every group that enters the filter is clocked through to ``lane_b`` with the gate as designed. With the gate
+   always open the pipeline also runs between rows and recomputes the last group, but those values reach
+   ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
+   valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
 
 Not checked
 -----------
