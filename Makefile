@@ -26,7 +26,7 @@ include tools/tools.mk
 include tests/netlist/netlist.mk
 
 .PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
-	cts route final signoff ci-flow ci-flow-selftest eqcheck signoff-bench ci check-targets check-targets-selftest
+	cts route final signoff ci-flow ci-flow-selftest eqcheck signoff-bench signoff-slack ci check-targets check-targets-selftest
 all: final
 
 flow: place reports check-floorplan
@@ -114,8 +114,8 @@ signoff: final $(FLOW_DIR)/routed_func.txt
 	exit $$status
 
 # The gate for CI: the routed design at full size, held to the router's markers, the
-# constraints, the macros, the supplies, the wiring and the slack that signoff/pending allows.
-CHECK_ROUTED = $(PYTHON_EXE) scripts/check_routed.py --pending signoff/pending
+# constraints, the macros, the supplies and the wiring. Slack is judged by signoff-slack.
+CHECK_ROUTED = $(PYTHON_EXE) scripts/check_routed.py
 
 ci-flow: route
 	$(CHECK_ROUTED) $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt
@@ -158,6 +158,11 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/flipped.def > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan passed a flipped macro"; exit 1; fi
 	grep -q "u_b_line2.*orientation" $(BUILD)/selftest/check.log
+
+# slack and electrical limits of the routed design, by the sign-off command at every corner and
+# mode; what fails must be listed in signoff/pending
+signoff-slack: $(FINAL_DIR)/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/ci/signoff-slack
 
 # the front-end checks of the sign-off command: lock, design, bench, coverage and mutants
 signoff-bench:
