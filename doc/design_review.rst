@@ -83,7 +83,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
        2,660 x 1,660 um), the fixed macro widths leave almost nothing for the centre region.
      - medium
      - The shares are estimates that the first synthesis replaces, the region widths are derived from the frozen
-       outline, and the west region stacks its macros one to a row if the centre would be narrower than 200 um.
+       outline, and the west region stacks its macros one to a row if the centre would be narrower than 250 um, as
+       it is at the frozen outline.
      - the first synthesis count; the floorplan check
    * - 9
      - The limit of 210,000 cells lets synthesis pass up to 315,000, above the planned 105,000 and the 150,000
@@ -98,7 +99,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - none
      - Already settled. Every held B line carries its frame, and a row uses only lines of its own frame
        (interface specification, sections "Vertical filter" and "The lead of channel B").
-     - ratio2
+     - ratio2 (two 1000-row frames over 500 B lines with two blanking periods, the next frame's line 0 in the
+       output period of row 998, rows 998 and 999 bit-exact)
    * - 11
      - At r = 1.2 the step 1/r is rounded to 16 fraction bits, and a front end that schedules B from the exact
        ratio breaks the window.

@@ -223,6 +223,51 @@ drives ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1 for one cycle, and i
 Paths between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` to one pixel period, which is
 shorter than the synchronizers' latency, and carry ``set_false_path -hold``. No clock groups are used.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks get a tree after placement, built from sg13g2_buf_2 to sg13g2_buf_16. The kit's Liberty limits every
+net to a fanout of 8, so leaves cluster at most 8 sinks within 100 um. Only the root nets take the builder's
+non-default rule. A cluster diameter of 60 um gave the same insertion delay with 3,551 buffers on ``pix_clk``
+against 2,592 at 100 um (runs R06 and R07 at the tree stage). Each of the 76 clock gates starts a subtree of its
+own, which the builder balances against the ungated branches within a target skew of 0.15 ns.
+
+The SRAM reads leave about 0.3 ns, so each macro's clock must arrive no later than its capture flops' clock. The
+capture flops are placed at the macro's pins before global placement. After the tree, every capture flop that the
+tree clocks ahead of its macro, at either corner, is moved behind one more buffer on a leaf of its own. The capture
+flops' own paths onward have several nanoseconds to spare, so the later clock costs nothing there.
+
+Skew here is the spread of clock arrivals over the clock pins of all registers and macros of a domain, which is
+wider than the skew between any pair of registers that share a path. Clock gates are left out, since each is
+clocked ahead of its own registers by design. Skew is bounded at 0.6 ns at the slow corner, under 8% of the pixel
+period. Insertion delay is bounded at 3.0 ns, so that the 5% derates on the parts of the tree that launch and
+capture clocks do not share cost at most 2 x 0.05 x 3.0 = 0.3 ns of a path's slack. The fast corner is about twice
+as fast, so it has half of each bound. The routed design is held to these bounds by the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Skew bound (ns)
+     - Insertion bound (ns)
+   * - ``pix_clk``
+     - slow
+     - 0.60
+     - 3.00
+   * - ``pix_clk``
+     - fast
+     - 0.30
+     - 1.50
+   * - ``fab_clk``
+     - slow
+     - 0.30
+     - 1.50
+   * - ``fab_clk``
+     - fast
+     - 0.15
+     - 0.75
+
 Test
 ----
 
@@ -257,9 +302,40 @@ synthesized cell area A_cells:
 
    A_core = (A_cells + 1.616 mm2) / 0.66      H = sqrt(A_core / 1.6)      W = 1.6 H
 
-At 105,000 cells of 18.1 um2 on average (one in five a flop of about 53 um2, the rest about 9.5 um2), A_cells is
-1.90 mm2 (estimate). A_core is then (1.90 + 1.616) / 0.66 = 5.33 mm2, and the core is about 2,920 x 1,825 um. Scan
-flops add about 16 um2 each after the floorplan, so placement starts near 72%. Repair and the clock tree add more.
+The plan's first estimate was 105,000 cells of 18.1 um2 on average, or 1.90 mm2, which gave a core of about
+2,920 x 1,825 um. The first synthesis at four lanes came out smaller (section Sizing), and the outline follows the
+synthesized area, not the estimate.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL freeze takes the synthesis of run R09: 81,826 cells with a total area of 2,927,289 um2, of which the 14
+macros take 1,615,723 um2, so A_cells is 1.312 mm2.
+
+.. code-block:: text
+
+   A_core = (1.312 + 1.616) / 0.66 = 4.435 mm2      H = sqrt(4.435 / 1.6) = 1,664.9 um      W = 2,663.9 um
+
+The flow snaps the outline to whole sites of 0.48 um and rows of 3.78 um, which gives a core of 2,664.0 x
+1,663.2 um (1.602:1, 66.1% at the start). With the core margins of the flow the die is 2,684.20 x 1,685.13 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 2,664.0 x 1,663.2 um
+   * - Die
+     - 2,684.20 x 1,685.13 um
+   * - ``die_area_um2``
+     - 4,523,213
+
+Once the freeze is accepted, the flow takes this die and core as fixed values instead of deriving them from the
+utilization, so that a later change of the cell count moves no macro or pin.
+
+Scan flops add about 16 um2 each after the floorplan, so placement starts near 73%. The clock tree and repair
+bring the routed design to about 75%.
 
 Regions
 ~~~~~~~
@@ -287,57 +363,59 @@ and the keep-outs, and the centre takes what is left of W.
      - four rows, each a histogram with its decision table at the east edge, 40 + 685.49 + 40 + 236.80 = 1,002 um,
        with channels 01 and 23
 
-If the frozen outline leaves the centre narrower than 200 um (W below 2,851 um, or fewer than about 96,000 cells),
-the west region stacks its six macros one to a row, which cuts it to 784.48 + 40 = 825 um.
+If the outline leaves the centre narrower than 250 um, the west region stacks its six macros one to a row, which
+cuts it to 784.48 + 40 = 825 um. The frozen outline is such a case. Two columns would leave a centre of only
+13 um, so the line buffers stand one to a row in three back-to-back pairs, each pair facing its own channel
+(A, V01 and V23), and the centre is 837 um wide. The region bounds and channel heights are computed from the
+outline by the floorplan scripts, and the floorplan check holds the placed design to them.
 
 Macro rows
 ~~~~~~~~~~
 
 Every macro faces its pins to the logic that it serves, R0 with pins south and MX with pins north. No macro is
-rotated, so its Metal4 supply pins stay vertical and the horizontal Metal5 straps cross them. Rows are given from
-the north edge down, at the estimated outline. In the west the first column starts at x = 0 and the second at
-x = 824.5. In the east each histogram starts at x = 1,957.7 and its decision table at x = 2,683.2, flush with the
-east edge.
+rotated, so its Metal4 supply pins stay vertical and the horizontal Metal5 straps cross them. The table gives the
+placement at the proposed frozen outline (run R09) in die coordinates, at the lower left corner of each macro.
+In the west every line buffer starts at the core's west edge, x = 10.08. In the east each histogram is flush with the core's east edge at
+x = 1,988.16, and its decision table stands on its west side at x = 1,711.68, aligned with the histogram's pin edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 46 14 30
+   :widths: 12 44 14 30
 
    * - Region
-     - Row (west to east)
+     - Macros
      - Orientation
      - y (um)
    * - West
-     - ``u_a_delay0``, ``u_a_delay1``
-     - R0
-     - 1,633.7 to 1,825.0
+     - ``u_a_delay0``; ``u_a_delay1``
+     - R0; MX
+     - 1,481.76; 1,145.34
    * - West
-     - ``u_b_line0``, ``u_b_line1``
-     - R0
-     - 1,277.3 to 1,468.7
+     - ``u_b_line0``; ``u_b_line1``
+     - R0; MX
+     - 914.76; 578.34
    * - West
-     - ``u_b_line2``, ``u_b_line3``
-     - MX
-     - 0 to 191.3
+     - ``u_b_line2``; ``u_b_line3``
+     - R0; MX
+     - 343.98; 11.34
    * - East
      - lane 0 ``u_histogram``, ``u_decision``
      - R0
-     - 1,605.2 to 1,825.0
+     - 1,451.52
    * - East
      - lane 1
      - MX
-     - 932.5 to 1,152.3
+     - 861.84 (histogram), 963.90 (table)
    * - East
      - lane 2
      - R0
-     - 672.7 to 892.5
+     - 601.02
    * - East
      - lane 3
      - MX
-     - 0 to 219.8
+     - 11.34 (histogram), 109.62 (table)
 
-Each decision table is aligned with the pin edge of its histogram, so both face the same channel. Lanes 1 and 2
-stand back to back with 40 um between them.
+Lanes 1 and 2 stand back to back with 40 um between them, and so do the west pairs.
 
 Channels
 ~~~~~~~~
@@ -400,6 +478,12 @@ vertical filter, the horizontal coefficients (4 taps x 12 bits for each lane) an
 carry the lanes' A and B inputs, the builder's read, clear and table traffic, the AHB memory path, and the output
 bits to the east pins. In the west, channel A takes its minimum and channel V the rest of
 1,825 - 3 x 191.34 = 1,251 um. In the east, the two channels share 1,825 - 4 x 219.77 - 40 = 906 um equally.
+
+At the frozen outline the figures change. The stacked west has three channels of
+(1,663.2 - 6 x 191.34 - 2 x 40) / 3 = 145.1 um, one for each pair. That is 19 um below the 164 um that channel A
+was given above, and the B path and filters move out of the west channels into the 837 um centre instead. In
+the east the two channels share 1,663.2 - 4 x 219.77 - 40 = 744 um, 372 um each against the 337 um needed. Run
+R09 routed this floorplan with no overflow left after global routing and no marker after detailed routing.
 
 The placer fills the channels with logic, and their mouths are where global routing overflows first. Soft
 blockages over the mouths limit the density there wherever global routing shows overflow.
