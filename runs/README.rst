@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Setup slack is at the slow corner (1.08 V, 125 C) with 5% derates
+and 0.25 ns uncertainty, hold at the fast corner; before the clock tree both use ideal clocks. Routed figures
+marked "sign-off" come from the sign-off command, the others from the flow's own timing at maximum RC. Overflow is the
+global router's count of overflowed tracks. Area is the standard-cell area without fill, decap and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - R01
+     - synthesis
+     - -2.63 (no wires)
+     - -735
+     -
+     -
+     -
+     - 1.31
+     - `R01 <r01_first_synthesis.rst>`_
+   * - R02
+     - placement
+     - -0.101
+     - -3.45
+     - -0.190
+     - 2,974
+     -
+     - 1.64
+     - `R02 <r02_trial_placement.rst>`_
+   * - R03
+     - placement
+     - -0.578
+     - -3.78
+     - -0.199
+     - 17,088
+     -
+     - 1.64
+     - `R03 <r02_trial_placement.rst>`_
+   * - R04
+     - placement
+     - -1.162
+     - -8.57
+     - -0.199
+     - 8,121
+     -
+     - 1.64
+     - `R04 <r02_trial_placement.rst>`_
+   * - R05
+     - routed, GDS, whole sign-off
+     - -0.180 (sign-off)
+     - -0.18
+     - +0.009 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R05 <r05_first_full_pass.rst>`_
+   * - R06
+     - routed
+     - -0.015
+     - -0.017
+     - +0.013
+     - 0
+     - 0
+     - 1.71
+     - `R06 <r06_timing_correlation.rst>`_
+   * - R07
+     - routed
+     - -0.231
+     - -0.326
+     - -0.006
+     - 0
+     - 0
+     - 1.70
+     - `R07 <r06_timing_correlation.rst>`_
+   * - R08
+     - routed, GDS, whole sign-off
+     - +0.137 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - 1.69
+     - `R08 <r06_timing_correlation.rst>`_
+   * - R09
+     - routed, GDS, whole sign-off
+     - +0.213 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0
+     - 1.71
+     - `R09 <r09_lane_gate_and_signoff.rst>`_
