@@ -69,6 +69,7 @@
       "+test=ratio2 +seed=4",
       "+test=ratio12 +seed=5",
       "+test=b_late +seed=6",
+      "+test=b_early +seed=12",
       "+test=histogram +seed=7",
       "+test=build +seed=8",
       "+test=ahb +seed=9",

@@ -110,6 +110,12 @@ column gives the findings of the design review that each run covers.
        row, so that it arrives while that row is read
      - The lead of channel B; Vertical filter; Registers
      - 1
+   * - ``test=b_early,seed=12``
+     - as the end of ``b_late`` with the offsets 15 and 6, so that line 0 of the second frame arrives before the
+       slot of the first frame's last row; bit-exact and ``WINDOW_MISS`` 0. This run fails on the current RTL and is
+       listed in ``tb/pending``, with coverage and mutants, which need every run to pass
+     - The lead of channel B; Vertical filter
+     - 1
    * - ``test=histogram,seed=7``
      - the two bins of one word 1 to 4 cycles apart, one bin back to back, rows and a swath ending in a run of hits,
        counts near 0xFFFF wrapping; every count read back and compared, the first read after the swath included,

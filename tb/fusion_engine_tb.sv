@@ -1176,6 +1176,14 @@ module fusion_engine_tb;
     run_offset_change(6, 15);
   endtask
 
+  // line 0 of the next frame under the last row, with an a_de offset earlier than the row's
+  task automatic test_early();
+    program_coefficients(8, 0);
+    init_memories();
+    random_tables(32);
+    run_offset_change(15, 6);
+  endtask
+
   // two frames with different a_de offsets, the second one's B line 0 in the output period of the first one's
   // last row, which needs only three lines
   task automatic run_offset_change(int first, int second);
@@ -2104,6 +2112,7 @@ module fusion_engine_tb;
       "ratio2": test_ratio('h8000, 2, 1, 1000);
       "ratio12": test_ratio('hD555, 3, 0, 0);
       "b_late": test_late();
+      "b_early": test_early();
       "histogram": test_histogram();
       "build": test_build();
       "ahb": test_ahb();
