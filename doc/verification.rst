@@ -112,8 +112,7 @@ column gives the findings of the design review that each run covers.
      - 1
    * - ``test=b_early,seed=12``
      - as the end of ``b_late`` with the offsets 15 and 6, so that line 0 of the second frame arrives before the
-       slot of the first frame's last row; bit-exact and ``WINDOW_MISS`` 0. This run fails on the current RTL and is
-       listed in ``tb/pending``, with coverage and mutants, which need every run to pass
+       slot of the first frame's last row; bit-exact and ``WINDOW_MISS`` 0
      - The lead of channel B; Vertical filter
      - 1
    * - ``test=histogram,seed=7``

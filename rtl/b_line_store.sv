@@ -69,6 +69,7 @@ module b_line_store #(
   logic [1:0]        snap_pointer;
   logic [11:0]       snap_new_line;
   logic              snap_new_in_window;
+  logic              snap_line_begun;
   logic [47:0]       live_line;
   logic [3:0]        live_in_window;
   logic [47:0]       tap_line;
@@ -241,6 +242,7 @@ module b_line_store #(
       snap_pointer <= 2'd0;
       snap_new_line <= 12'd0;
       snap_new_in_window <= 1'b0;
+      snap_line_begun <= 1'b0;
     end else begin
       slot_delay <= {slot_delay[3:0], slot};
       if (slot) begin
@@ -256,6 +258,7 @@ module b_line_store #(
         snap_pointer <= write_pointer;
         snap_new_line <= line_number;
         snap_new_in_window <= current_id == slot_frame_id;
+        snap_line_begun <= in_line;
       end
     end
   end
@@ -311,6 +314,8 @@ module b_line_store #(
   );
 
   // choose the window once word 0 of a live line must have arrived
+  // a line that began before the slot is already in the snapshot with its own frame, so the held window is
+  // taken; replacing the next entry as well would drop a line that the row still uses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_source <= 8'd0;
@@ -320,8 +325,8 @@ module b_line_store #(
     end else begin
       window_miss <= 1'b0;
       if (slot_delay[4]) begin
-        live_row <= in_line;
-        if (in_line) begin
+        live_row <= in_line & ~snap_line_begun;
+        if (in_line && !snap_line_begun) begin
           tap_source <= live_source;
           zero_row <= live_empty;
           window_miss <= live_miss;
