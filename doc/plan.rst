@@ -309,15 +309,15 @@ synthesized area, not the estimate.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL freeze takes the synthesis of run R09: 81,826 cells with a total area of 2,927,289 um2, of which the 14
-macros take 1,615,723 um2, so A_cells is 1.312 mm2.
+The RTL freeze takes the synthesis of run R10: 81,471 cells with a total area of 2,925,184 um2, of which the 14
+macros take 1,615,723 um2, so A_cells is 1.309 mm2.
 
 .. code-block:: text
 
-   A_core = (1.312 + 1.616) / 0.66 = 4.435 mm2      H = sqrt(4.435 / 1.6) = 1,664.9 um      W = 2,663.9 um
+   A_core = (1.309 + 1.616) / 0.66 = 4.432 mm2      H = sqrt(4.432 / 1.6) = 1,664.4 um      W = 2,663.0 um
 
-The flow snaps the outline to whole sites of 0.48 um and rows of 3.78 um, which gives a core of 2,664.0 x
-1,663.2 um (1.602:1, 66.1% at the start). With the core margins of the flow the die is 2,684.20 x 1,685.13 um.
+The flow snaps the outline to whole sites of 0.48 um and rows of 3.78 um, which gives a core of 2,663.0 x
+1,659.4 um (1.605:1, 66.2% at the start). With the core margins of the flow the die is 2,683.26 x 1,684.54 um.
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +325,11 @@ The flow snaps the outline to whole sites of 0.48 um and rows of 3.78 um, which 
    * - Figure
      - Value
    * - Core
-     - 2,664.0 x 1,663.2 um
+     - 2,663.0 x 1,659.4 um
    * - Die
-     - 2,684.20 x 1,685.13 um
+     - 2,683.26 x 1,684.54 um
    * - ``die_area_um2``
-     - 4,523,213
+     - 4,520,037
 
 Once the freeze is accepted, the flow takes this die and core as fixed values instead of deriving them from the
 utilization, so that a later change of the cell count moves no macro or pin.
@@ -365,8 +365,8 @@ and the keep-outs, and the centre takes what is left of W.
 
 If the outline leaves the centre narrower than 250 um, the west region stacks its six macros one to a row, which
 cuts it to 784.48 + 40 = 825 um. The frozen outline is such a case. Two columns would leave a centre of only
-13 um, so the line buffers stand one to a row in three back-to-back pairs, each pair facing its own channel
-(A, V01 and V23), and the centre is 837 um wide. The region bounds and channel heights are computed from the
+12 um, so the line buffers stand one to a row in three back-to-back pairs, each pair facing its own channel
+(A, V01 and V23), and the centre is 836 um wide. The region bounds and channel heights are computed from the
 outline by the floorplan scripts, and the floorplan check holds the placed design to them.
 
 Macro rows
@@ -374,9 +374,9 @@ Macro rows
 
 Every macro faces its pins to the logic that it serves, R0 with pins south and MX with pins north. No macro is
 rotated, so its Metal4 supply pins stay vertical and the horizontal Metal5 straps cross them. The table gives the
-placement at the proposed frozen outline (run R09) in die coordinates, at the lower left corner of each macro.
+placement at the proposed frozen outline (run R10) in die coordinates, at the lower left corner of each macro.
 In the west every line buffer starts at the core's west edge, x = 10.08. In the east each histogram is flush with the core's east edge at
-x = 1,988.16, and its decision table stands on its west side at x = 1,711.68, aligned with the histogram's pin edge.
+x = 1,987.20, and its decision table stands on its west side at x = 1,710.72, aligned with the histogram's pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +389,11 @@ x = 1,988.16, and its decision table stands on its west side at x = 1,711.68, al
    * - West
      - ``u_a_delay0``; ``u_a_delay1``
      - R0; MX
-     - 1,481.76; 1,145.34
+     - 1,477.98; 1,141.56
    * - West
      - ``u_b_line0``; ``u_b_line1``
      - R0; MX
-     - 914.76; 578.34
+     - 910.98; 574.56
    * - West
      - ``u_b_line2``; ``u_b_line3``
      - R0; MX
@@ -401,11 +401,11 @@ x = 1,988.16, and its decision table stands on its west side at x = 1,711.68, al
    * - East
      - lane 0 ``u_histogram``, ``u_decision``
      - R0
-     - 1,451.52
+     - 1,447.74
    * - East
      - lane 1
      - MX
-     - 861.84 (histogram), 963.90 (table)
+     - 858.06 (histogram), 960.12 (table)
    * - East
      - lane 2
      - R0
@@ -480,10 +480,10 @@ bits to the east pins. In the west, channel A takes its minimum and channel V th
 1,825 - 3 x 191.34 = 1,251 um. In the east, the two channels share 1,825 - 4 x 219.77 - 40 = 906 um equally.
 
 At the frozen outline the figures change. The stacked west has three channels of
-(1,663.2 - 6 x 191.34 - 2 x 40) / 3 = 145.1 um, one for each pair. That is 19 um below the 164 um that channel A
-was given above, and the B path and filters move out of the west channels into the 837 um centre instead. In
-the east the two channels share 1,663.2 - 4 x 219.77 - 40 = 744 um, 372 um each against the 337 um needed. Run
-R09 routed this floorplan with no overflow left after global routing and no marker after detailed routing.
+(1,659.4 - 6 x 191.34 - 2 x 40) / 3 = 143.8 um, one for each pair. That is 20 um below the 164 um that channel A
+was given above, and the B path and filters move out of the west channels into the 836 um centre instead. In
+the east the two channels share 1,659.4 - 4 x 219.77 - 40 = 740 um, 370 um each against the 337 um needed. Run
+R10 routed this floorplan with no overflow left after global routing and no marker after detailed routing.
 
 The placer fills the channels with logic, and their mouths are where global routing overflows first. Soft
 blockages over the mouths limit the density there wherever global routing shows overflow.

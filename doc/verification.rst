@@ -69,8 +69,9 @@ without a transfer, and after a fabric reset two or three cycles of ERROR wait f
 Runs
 ----
 
-The runs are listed in ``design.json``. Together they take about 7 s of wall time in the simulator. The last
-column gives the findings of the design review that each run covers.
+The runs are listed in ``design.json``. Together they take about 14 s of processor time in the simulator, as
+measured by the bench check on the RTL of run R10. The last column gives the findings of the design review that
+each run covers.
 
 .. list-table::
    :header-rows: 1
