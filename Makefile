@@ -160,7 +160,7 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.def
 	grep -q "u_b_line2.*orientation" $(BUILD)/selftest/check.log
 
 # slack and electrical limits of the routed design, by the sign-off command at every corner and
-# mode; what fails must be listed in signoff/pending
+# mode; what fails must be listed in tb/pending, the list of open items
 signoff-slack: $(FINAL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/ci/signoff-slack
 

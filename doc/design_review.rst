@@ -125,7 +125,7 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - medium
      - The asynchronously set flop pair is followed by two more ``fab_clk`` flops that the pixel reset does not
        touch, and only their output drives the bridge.
-     - sign-off's crossings check; pix_reset
+     - sign-off's crossings check (passing from run R08); pix_reset
    * - 15
      - A pixel reset can still write a wrong word into a memory through skew in the reset tree.
      - medium

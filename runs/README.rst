@@ -91,7 +91,7 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 1.69
      - `R08 <r06_timing_correlation.rst>`_
    * - R09
-     - routed, GDS, whole sign-off
+     - routed, sign-off slack check
      - +0.213 (sign-off)
      - 0
      - +0.061 (sign-off)
@@ -99,3 +99,30 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.71
      - `R09 <r09_lane_gate_and_signoff.rst>`_
+   * - R10
+     - routed, GDS, whole sign-off
+     - +0.279 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R10 <r09_lane_gate_and_signoff.rst>`_
+   * - R11
+     - routed
+     - +0.020
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1.70
+     - `R11 <r09_lane_gate_and_signoff.rst>`_
+   * - R12
+     - routed, GDS, whole sign-off
+     - +0.278 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R12 <r09_lane_gate_and_signoff.rst>`_
