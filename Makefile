@@ -26,7 +26,7 @@ include tools/tools.mk
 include tests/netlist/netlist.mk
 
 .PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
-	cts route final signoff ci-flow ci-flow-selftest eqcheck signoff-bench signoff-slack ci check-targets check-targets-selftest
+	cts route final signoff ci-flow ci-flow-selftest equivalence signoff-bench signoff-slack ci check-targets check-targets-selftest
 all: final
 
 flow: place reports check-floorplan
@@ -132,9 +132,9 @@ ci-flow-selftest: $(RESULTS)/5_route.odb
 
 # equivalence of the routed netlist with the RTL, in functional mode: scan_en is held at 0 and
 # the scan outputs, which the RTL ties low, are compared in neither design
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 
-eqcheck: $(FINAL_DIR)/$(DESIGN).def
+equivalence: $(FINAL_DIR)/$(DESIGN).def
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(PYTHON_EXE) scripts/remove_ports.py --port scan_out $(RESULTS)/6_final.v > $(EQ_DIR)/in/net.v
