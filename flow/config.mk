@@ -20,9 +20,10 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(scripts)/parasitics.tcl
 
 # floorplan
-export CORE_UTILIZATION = 66
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10
+# the outline frozen at RTL freeze (synthesis of run R10: 66% starting utilization, 1.6:1, core
+# margins of 10 um), fixed so that a later change of the cell count moves no macro or pin
+export DIE_AREA = 0 0 2683.26 1684.54
+export CORE_AREA = 10 10 2673.26 1674.54
 export MAKE_TRACKS = $(scripts)/tracks.tcl
 export FASTROUTE_TCL = $(scripts)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_replace.tcl

@@ -143,7 +143,12 @@ def netlist_area(path, sizes):
     return cells, area
 
 
-def check_outline(rows, settings, netlist, sizes):
+# the outline frozen at RTL freeze (doc/plan.rst, "Frozen outline"): die and core in um
+FROZEN_DIE = (0.0, 0.0, 2683.26, 1684.54)
+FROZEN_CORE = (10.0, 10.0, 2673.26, 1674.54)
+
+
+def check_outline(die, rows, settings, netlist, sizes):
     left = min(r[0] for r in rows)
     bottom = min(r[1] for r in rows)
     right = max(r[2] for r in rows)
@@ -152,16 +157,28 @@ def check_outline(rows, settings, netlist, sizes):
     ratio = width / height
     message = f"core {width:.1f} x {height:.1f} um, {ratio:.3f}:1"
     (passed if abs(ratio - 1.6) <= 0.016 else fail)(f"{message} (target 1.6:1 within 1%)")
-    if settings.get("CORE_UTILIZATION") != "66" or settings.get("CORE_ASPECT_RATIO") != "0.625":
-        fail(f"flow sets CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} and "
-             f"CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')}, not 66 and 0.625")
+    die_text = f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um"
+    if all(abs(a - b) < 0.005 for a, b in zip(die, FROZEN_DIE)):
+        passed(f"{die_text}, the frozen outline")
+    else:
+        fail(f"{die_text} at {die}, not the frozen outline {FROZEN_DIE}")
+    frozen = (" ".join(f"{v:g}" for v in FROZEN_DIE), " ".join(f"{v:g}" for v in FROZEN_CORE))
+    flow = (" ".join(settings.get("DIE_AREA", "").split()), " ".join(settings.get("CORE_AREA", "").split()))
+    if "CORE_UTILIZATION" in settings or flow != frozen:
+        fail(f"flow sets DIE_AREA '{flow[0]}', CORE_AREA '{flow[1]}' and CORE_UTILIZATION "
+             f"'{settings.get('CORE_UTILIZATION', '')}', not the frozen outline")
+    if not (FROZEN_CORE[0] <= left and FROZEN_CORE[1] <= bottom and right <= FROZEN_CORE[2] and top <= FROZEN_CORE[3]):
+        fail(f"rows ({left}, {bottom}) to ({right}, {top}) leave the frozen core {FROZEN_CORE}")
     cells, area = netlist_area(netlist, sizes)
     if cells == 0:
         fail(f"no cells of the kit found in {netlist}")
         return (left, bottom, right, top)
     utilization = 100.0 * area / (width * height)
-    (passed if abs(utilization - 66.0) <= 1.0 else fail)(
-        f"starting utilization {utilization:.1f}% from {cells} synthesized cells (target 66% within a point)")
+    # the outline is fixed: the utilization that it gives this netlist is reported, and held only
+    # to the point beyond which the placement density of the flow can't be met
+    (passed if utilization <= 70.0 else fail)(
+        f"starting utilization {utilization:.1f}% from {cells} synthesized cells in the frozen core "
+        f"(66% at freeze; at most 70% for the placement density)")
     return (left, bottom, right, top)
 
 
@@ -443,7 +460,7 @@ def main():
     if not rows or not components:
         fail("DEF has no rows or no components")
         return 1
-    core = check_outline(rows, settings, args.netlist, sizes)
+    core = check_outline(die, rows, settings, args.netlist, sizes)
     check_pins(die, pins)
     check_macros(components, sizes, float(settings.get("MACRO_HALO", "nan")), core)
     check_layers(settings, args.routing)

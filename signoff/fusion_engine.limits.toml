@@ -74,3 +74,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_pixels_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 66% starting utilization of the frozen synthesis, 1.6:1,
+# die 2,683.26 x 1,684.54 um
+[[goal]]
+figure = "die_area_um2"
+min = 4519000
+max = 4521000
