@@ -316,23 +316,28 @@ macros take 1,615,723 um2, so A_cells is 1.309 mm2.
 
    A_core = (1.309 + 1.616) / 0.66 = 4.432 mm2      H = sqrt(4.432 / 1.6) = 1,664.4 um      W = 2,663.0 um
 
-The flow snaps the outline to whole sites of 0.48 um and rows of 3.78 um, which gives a core of 2,663.0 x
-1,659.4 um (1.605:1, 66.2% at the start). With the core margins of the flow the die is 2,683.26 x 1,684.54 um.
+The flow snapped that outline to whole sites of 0.48 um and rows of 3.78 um, which gave a core of 2,663.04 x
+1,659.42 um (1.605:1, 66.2% at the start) and, with core margins of 10 um, a die of 2,683.255 x 1,684.535 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Core
-     - 2,663.0 x 1,659.4 um
    * - Die
-     - 2,683.26 x 1,684.54 um
+     - (0, 0) to (2,683.255, 1,684.535) um
+   * - Core (the rows)
+     - (10.08, 11.34) to (2,673.12, 1,670.76) um, 439 rows of 5,548 sites
    * - ``die_area_um2``
-     - 4,520,037
+     - 4,520,020
 
-Once the freeze is accepted, the flow takes this die and core as fixed values instead of deriving them from the
-utilization, so that a later change of the cell count moves no macro or pin.
+The freeze is applied: the flow takes this die and core as fixed values (``DIE_AREA`` and ``CORE_AREA``)
+instead of deriving them from the utilization, so that a later change of the cell count moves no macro or pin.
+The core is given as the rows' own extent. With these values the flow rebuilt run R12's layout exactly (run
+R13, the same timing, skew and cell counts). The die's width and height round to 2,683.26 x 1,684.54 um; the
+exact values are those above, and a die rounded to 10 nm instead moved every pin by 5 nm and gave a different
+placement and clock tree (R13 records both). The floorplan check holds the die, the rows and the aspect ratio,
+and reports the starting utilization that the outline gives each netlist.
 
 Scan flops add about 16 um2 each after the floorplan, so placement starts near 73%. The clock tree and repair
 bring the routed design to about 75%.

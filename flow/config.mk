@@ -22,8 +22,8 @@ export LAYER_PARASITICS_FILE = $(scripts)/parasitics.tcl
 # floorplan
 # the outline frozen at RTL freeze (synthesis of run R10: 66% starting utilization, 1.6:1, core
 # margins of 10 um), fixed so that a later change of the cell count moves no macro or pin
-export DIE_AREA = 0 0 2683.26 1684.54
-export CORE_AREA = 10 10 2673.26 1674.54
+export DIE_AREA = 0 0 2683.255 1684.535
+export CORE_AREA = 10.08 11.34 2673.12 1670.76
 export MAKE_TRACKS = $(scripts)/tracks.tcl
 export FASTROUTE_TCL = $(scripts)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_replace.tcl

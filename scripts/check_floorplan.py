@@ -144,8 +144,8 @@ def netlist_area(path, sizes):
 
 
 # the outline frozen at RTL freeze (doc/plan.rst, "Frozen outline"): die and core in um
-FROZEN_DIE = (0.0, 0.0, 2683.26, 1684.54)
-FROZEN_CORE = (10.0, 10.0, 2673.26, 1674.54)
+FROZEN_DIE = (0.0, 0.0, 2683.255, 1684.535)
+FROZEN_CORE = (10.08, 11.34, 2673.12, 1670.76)
 
 
 def check_outline(die, rows, settings, netlist, sizes):

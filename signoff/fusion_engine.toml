@@ -2,10 +2,14 @@ include = "signoff/fusion_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# the build folder; make signoff BUILD=build/rNN judges another run's results
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/fusion_engine.v"
-def = "build/flow/final/fusion_engine.def"
-gds = "build/flow/final/fusion_engine.gds"
+synth = "$build/synth/fusion_engine.v"
+def = "$build/flow/final/fusion_engine.def"
+gds = "$build/flow/final/fusion_engine.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
