@@ -74,7 +74,8 @@ module control_registers #(
   logic        deferred;
   logic        register_write;
   logic        control_write;
-  logic        status_write;
+  // kept by name: the respin's sticky flag clears on it in metal
+  (* keep *) logic        status_write;
   logic        build_request;
 
   logic        accumulate_request;

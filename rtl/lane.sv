@@ -65,7 +65,8 @@ module lane #(
   logic        match_oldest;
 
   logic [31:0] current_word;
-  logic [15:0] count_value;
+  // kept by name: the respin's all-ones detect taps the operand in metal
+  (* keep *) logic [15:0] count_value;
   logic [15:0] count_next;
   logic        count_increment;
   logic [31:0] update_next;
