@@ -17,6 +17,9 @@ define count_cells
 	-o $(2) $(1) > /dev/null 2>&1
 endef
 
+# the tool's own commands behind the flow's hooks
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+
 # layout: the flow's stages run in the place and route tool; the netlist and SDC copied
 # into the results are taken as they are
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
