@@ -8,15 +8,32 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 PYTHON_EXE ?= python3
+.DEFAULT_GOAL := all
+
+# extraction rules of each corner: the platform's nominal rules with the capacitance scaled as
+# sign-off scales it, 1.12 at the slow corner and 0.88 at the fast one
+RCX_NOMINAL := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+export RCX_MAX_RULES := $(abspath $(BUILD)/rcx/max.rules)
+export RCX_MIN_RULES := $(abspath $(BUILD)/rcx/min.rules)
+
+$(RCX_MAX_RULES): $(RCX_NOMINAL) scripts/scale_rules.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/scale_rules.py $< 1.12 -o $@
+
+$(RCX_MIN_RULES): $(RCX_NOMINAL) scripts/scale_rules.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/scale_rules.py $< 0.88 -o $@
 
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/parasitics.tcl flow/extraction.tcl flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/scan_replace.tcl flow/fastroute.tcl flow/tracks.tcl
-PLACE_SCRIPTS := flow/capture_flops.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+PLACE_SCRIPTS := flow/capture_flops.tcl flow/lane_regions.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	flow/lane_fanout.tcl flow/place_repair.tcl
 CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl
-ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl
+ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl tools/layout_hooks.tcl \
+	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
 FINAL_DIR := $(FLOW_DIR)/final
 
 # port budgets in the SDC count from the clock arrival that the sign-off helper measures
@@ -86,7 +103,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/congestion*.rpt
 	$(ORFS) route
 
-$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc
+$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc \
+	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
 	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$<,$(FLOW_DIR)/report_routed_$*.log)
 	cp $(RESULTS)/5_route_$*.txt $@
@@ -121,7 +139,7 @@ ci-flow: route
 	$(CHECK_ROUTED) $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt
 
 # one net without its wires must fail the gate
-ci-flow-selftest: $(RESULTS)/5_route.odb
+ci-flow-selftest: $(RESULTS)/5_route.odb $(RCX_MAX_RULES) $(RCX_MIN_RULES)
 	mkdir -p $(BUILD)/selftest
 	OUT=$(BUILD)/selftest/unrouted.odb $(call layout_script,tests/cases/unrouted_net.tcl,$<,$(BUILD)/selftest/unrouted.log)
 	MODE=func SDC=$(FUNC_SDC) PARASITICS=extracted \

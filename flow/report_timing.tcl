@@ -19,9 +19,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
-    set ::env(RCX_RULES) $platform/rcx_patterns.rules
     source [file join [file dirname [info script]] extraction.tcl]
-    extract_parasitics -for_timing {*}$extraction_args
+    extract_corners $stem
+    file delete $stem.slow.spef $stem.fast.spef
 } else {
     estimate_parasitics -placement
 }
