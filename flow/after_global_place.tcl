@@ -7,3 +7,4 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 1
     }
 }
+source [file join [file dirname [info script]] lane_fanout.tcl]

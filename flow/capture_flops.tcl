@@ -51,3 +51,4 @@ foreach inst [$block getInsts] {
     }
 }
 puts "capture flops: $captured placed beside their macro pins"
+source [file join [file dirname [info script]] lane_regions.tcl]

@@ -92,5 +92,87 @@ for {set column 0} {$column < $columns} {incr column} {
         incr spare_groups
     }
 }
+
+# Beside each lane's count increment, the cells of the respin's saturating count: four NAND4, a NOR4
+# and an inverter make the increment from an all-ones detect of the kept operand count_value, and a
+# NAND2 the lane's saturation event. The grid's groups are 110 um apart with one NAND4 each, so the
+# detect would otherwise reach over several groups and lengthen the update loop. One more of each kind
+# is kept in hand. Inputs are tied low through tie cells of at most eight loads.
+set lane_kinds {
+    nand4a sg13g2_nand4_1 nand4b sg13g2_nand4_1 nand4c sg13g2_nand4_1 nand4d sg13g2_nand4_1
+    nand4e sg13g2_nand4_1 nor4a sg13g2_nor4_1 nor4b sg13g2_nor4_1 inva sg13g2_inv_1 invb sg13g2_inv_1
+    nand2a sg13g2_nand2_1 nand2b sg13g2_nand2_1
+}
+set lane_groups 0
+# drivers of each lane's operand nets, by lane
+set operand_drivers {}
+foreach net [$block getNets] {
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.count_value\\?\[\d+\\?\]$} [$net getName] -> lane]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend operand_drivers $lane [$iterm getInst]
+        }
+    }
+}
+for {set lane 0} {$lane < 16} {incr lane} {
+    set xs {}
+    set ys {}
+    foreach inst [expr {[dict exists $operand_drivers $lane] ? [dict get $operand_drivers $lane] : {}}] {
+        lassign [$inst getLocation] x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    if {[llength $xs] == 0} {
+        if {$lane == 0} {
+            error "spares: no driver of g_lane\[0\].u_lane.count_value found"
+        }
+        break
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - 25.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set point [free_point $x $y $keepouts]
+    if {$point eq ""} {
+        error "spares: no free place beside lane $lane's increment"
+    }
+    lassign $point x y
+    set offset 0.0
+    set loads {}
+    set lane_cells {}
+    foreach {kind master} $lane_kinds {
+        set inst [odb::dbInst_create $block [$db findMaster $master] spare_lane${lane}_$kind]
+        $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend lane_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set offset [expr {$offset + 5.0}]
+    }
+    set index 0
+    while {[llength $loads]} {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_lane${lane}_tie$index]
+        $tie setLocation [expr {round(($x + 5.0 * $index) * $dbu)}] [expr {round(($y + 3.78) * $dbu)}]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block spare_lane${lane}_low$index]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $loads 0 7] {
+            $iterm connect $net
+        }
+        set loads [lrange $loads 8 end]
+        $tie setDoNotTouch 1
+        incr index
+    }
+    foreach inst $lane_cells {
+        $inst setDoNotTouch 1
+    }
+    puts [format "spares: lane %d detect group at (%.1f, %.1f) um" $lane $x $y]
+    incr lane_groups
+}
+if {$lane_groups == 0} {
+    error "spares: no lane detect groups"
+}
+
 global_connect
-puts "spares: $spare_groups groups of [dict size $kinds] cells"
+puts "spares: $spare_groups groups of [dict size $kinds] cells, and $lane_groups lane detect groups"

@@ -1,0 +1,56 @@
+# Each pair of lanes keeps its logic in the channel between its two rows of macros: lanes 0 and 1 in
+# channel 01, lanes 2 and 3 in channel 23. Left free, the placer drew the logic of all four lanes
+# into channel 01 (R14), up to 900 um from the histograms of lanes 2 and 3, and their update loops
+# then ran the read data there and back through long repair buffers. A region of the inclusive kind
+# holds the lanes' cells inside it and lets other cells in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set lane_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+        dict lappend lane_macros $lane $inst
+    }
+}
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+        dict lappend members $lane $inst
+    }
+}
+foreach {upper lower} {0 1 2 3} {
+    if {![dict exists $lane_macros $upper] || ![dict exists $lane_macros $lower]} {
+        error "lane regions: no macros for lanes $upper and $lower"
+    }
+    # the upper row faces south (R0), the lower one north (MX)
+    set top 1e12
+    set left 1e12
+    foreach inst [dict get $lane_macros $upper] {
+        set top [expr {min($top, [[$inst getBBox] yMin])}]
+        set left [expr {min($left, [[$inst getBBox] xMin])}]
+    }
+    set bottom -1e12
+    foreach inst [dict get $lane_macros $lower] {
+        set bottom [expr {max($bottom, [[$inst getBBox] yMax])}]
+        set left [expr {min($left, [[$inst getBBox] xMin])}]
+    }
+    if {$bottom >= $top} {
+        error "lane regions: lanes $upper and $lower face no channel"
+    }
+    set left [expr {$left - round($::env(MACRO_HALO) * $dbu)}]
+    set name lanes$upper$lower
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $bottom [$core xMax] $top
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach lane [list $upper $lower] {
+        foreach inst [dict get $members $lane] {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "lane regions: %s, %d cells, x %.1f to %.1f, y %.1f to %.1f um" $name $count \
+        [expr {$left / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+}
