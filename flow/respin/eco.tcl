@@ -1,0 +1,318 @@
+# Metal-only respin on the routed base: saturating histogram counts and the sticky STATUS[10] flag,
+# made from spare cells by rewiring alone. No cell is added, removed or moved, and no clock buffer
+# is touched. The touched nets are routed again; the rest of the wiring stays.
+#   per lane: all_ones = NOR4(NAND4(count_value[3:0]), .. NAND4(count_value[15:12]))
+#             count_increment = INV(all_ones), in place of the tie-high on the adder's carry in
+#             saturation_n = NAND2(count[3], all_ones)
+#   sticky:   any = NAND4(saturation_n of the four lanes)
+#             clear = INV(NAND2(status_write, wdata_hold[10]))
+#             keep = NOR2(saturation_flag_n, clear)
+#             D = MUX2(S any, A1 any, A0 keep) into a spare scan flop on a pix_clk leaf, spliced into
+#             a scan chain; its Q drives STATUS[10] of the read multiplexer in place of the tie-low.
+read_db $::env(ODB)
+source [file join [file dirname [info script]] .. fastroute.tcl]
+source [file join [file dirname [info script]] .. route_layers.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(ECO_REPORT) w]
+set touched {}
+set gates {saturation {} sticky {}}
+
+proc note {text} {
+    puts "respin: $text"
+    puts $::report $text
+}
+proc inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "respin: no instance $name"
+    }
+    return $inst
+}
+proc unescaped {name} {
+    string map {\\[ [ \\] ]} $name
+}
+# the flip-flop whose unescaped name matches the pattern (exactly one)
+proc find_flop {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential] && [regexp $pattern [unescaped [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "respin: [llength $found] instances match $pattern"
+    }
+    return [lindex $found 0]
+}
+proc find_net {name} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[unescaped [$net getName]] eq $name} {
+            return $net
+        }
+    }
+    error "respin: no net $name"
+}
+proc output_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "respin: [$inst getName]/$pin drives no net"
+    }
+    return $net
+}
+# moves one pin of a spare (or a base cell) onto a net, and records both nets as touched
+proc wire {inst pin net {group ""}} {
+    global touched gates
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "respin: [$inst getName] has no pin $pin"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] $old
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+    dict set touched [$net getName] $net
+    if {$group ne "" && [lsearch -exact [dict get $gates $group] [$inst getName]] < 0} {
+        dict lappend gates $group [$inst getName]
+    }
+}
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "respin: net $name exists already"
+    }
+    $net setSigType SIGNAL
+    return $net
+}
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+proc distance {a b} {
+    lassign [location $a] ax ay
+    lassign [location $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+proc tie_driven {net master} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] getName] eq $master} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# --- saturating counts, one lane at a time
+set saturation_n {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set prefix "g_lane\[$lane\].u_lane"
+    # the adder's carry in: combinational pins of the lane on a tie-high net
+    set increment_pins {}
+    foreach inst [$block getInsts] {
+        if {[string first "$prefix." [unescaped [$inst getName]]] != 0 || [[$inst getMaster] isSequential]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[tie_driven [$iterm getNet] sg13g2_tiehi]} {
+                lappend increment_pins [list $inst [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {[llength $increment_pins] == 0} {
+        error "respin: lane $lane has no increment pin on a tie-high net"
+    }
+    set spare spare_lane${lane}
+    set nand4 [list [inst ${spare}_nand4a] [inst ${spare}_nand4b] [inst ${spare}_nand4c] [inst ${spare}_nand4d]]
+    set nor4 [inst ${spare}_nor4a]
+    set inv [inst ${spare}_inva]
+    set nand2 [inst ${spare}_nand2a]
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set net [find_net "$prefix.count_value\[$bit\]"]
+        wire [lindex $nand4 [expr {$bit / 4}]] [lindex {A B C D} [expr {$bit % 4}]] $net saturation
+    }
+    set nor4_pins {A B C D}
+    for {set quarter 0} {$quarter < 4} {incr quarter} {
+        set net [new_net respin_lane${lane}_quarter$quarter]
+        wire [lindex $nand4 $quarter] Y $net saturation
+        wire $nor4 [lindex $nor4_pins $quarter] $net saturation
+    }
+    set all_ones [new_net respin_lane${lane}_all_ones]
+    wire $nor4 Y $all_ones saturation
+    wire $inv A $all_ones saturation
+    set increment [new_net respin_lane${lane}_increment]
+    wire $inv Y $increment saturation
+    foreach pin $increment_pins {
+        lassign $pin load name
+        wire $load $name $increment
+        note "lane $lane: [$load getName]/$name from the tie-high to the increment"
+    }
+    set count3 [find_flop "^g_lane\\\[$lane\\\]\\.u_lane\\.count\\\[3\\\]\\\$"]
+    wire $nand2 A [output_net $count3 Q] sticky
+    wire $nand2 B $all_ones sticky
+    set event [new_net respin_lane${lane}_saturation_n]
+    wire $nand2 Y $event sticky
+    lappend saturation_n $event
+}
+
+# --- the sticky flag: the STATUS read multiplexer's pin on the tie-low of u_saturation_tie
+set status_pin ""
+foreach inst [$block getInsts] {
+    if {![string match "u_control_registers.*" [unescaped [$inst getName]]] || [[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [tie_driven [$iterm getNet] sg13g2_tielo]} {
+            lappend status_pin [list $inst [[$iterm getMTerm] getName]]
+        }
+    }
+}
+if {[llength $status_pin] != 1} {
+    error "respin: [llength $status_pin] pins of u_control_registers on a tie-low net, not the one of STATUS\[10\]"
+}
+lassign [lindex $status_pin 0] status_cell status_name
+
+# the spare group nearest to that pin, with the kinds that the flag needs
+set group ""
+set best 1e9
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_flop$} [$inst getName] -> name]} continue
+    set reach [distance $inst $status_cell]
+    if {$reach < $best} {
+        set best $reach
+        set group $name
+    }
+}
+note [format "sticky flag from spare group %s, %.0f um from %s" $group $best [$status_cell getName]]
+set flop [inst ${group}_flop]
+set window_flag [find_flop {^u_control_registers\.window_miss_flag}]
+foreach pin {RESET_B SCE} {
+    wire $flop $pin [[$window_flag findITerm $pin] getNet] sticky
+}
+
+# clock: the pix_clk leaf nearest to the flop that has a place left under the fanout limit of 8
+set leaf ""
+set best 1e9
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match "clknet_leaf_*pix_clk*" [$net getName]]} continue
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks >= 8 || $driver eq ""} continue
+    set reach [distance $driver $flop]
+    if {$reach < $best} {
+        set best $reach
+        set leaf $net
+    }
+}
+if {$leaf eq ""} {
+    error "respin: no pix_clk leaf with a free place"
+}
+note [format "clock from %s, its driver %.0f um away" [$leaf getName] $best]
+set clock_tie [[[$flop findITerm CLK] getNet] getName]
+wire $flop CLK $leaf sticky
+note "flop clock pin off its tie net $clock_tie"
+
+# scan: after the nearest pix_clk scan flop whose scan output feeds another flop's SCD
+set before ""
+set best 1e9
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_sdfrbp* $master] || [string match spare_* [$inst getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [$clock getName] ne [$leaf getName]} continue
+    set reach [distance $inst $flop]
+    if {$reach < $best} {
+        set best $reach
+        set before $inst
+    }
+}
+if {$before eq ""} {
+    error "respin: no scan flop on [$leaf getName]"
+}
+set chain_net [output_net $before Q]
+set after ""
+foreach iterm [$chain_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set after [$iterm getInst]
+    }
+}
+if {$after eq ""} {
+    error "respin: [$before getName] ends its chain"
+}
+wire $flop SCD $chain_net sticky
+set flag [new_net respin_saturation_flag]
+wire $flop Q $flag sticky
+wire $after SCD $flag
+note "scan: [$before getName] -> [$flop getName] -> [$after getName]"
+wire $status_cell $status_name $flag
+note "STATUS\[10\]: [$status_cell getName]/$status_name from the tie-low to the flag"
+
+set nand4 [inst ${group}_nand4]
+set any [new_net respin_saturation_any]
+foreach event $saturation_n pin {A B C D} {
+    wire $nand4 $pin $event sticky
+}
+wire $nand4 Y $any sticky
+set nand2 [inst ${group}_nand2]
+wire $nand2 A [find_net u_control_registers.status_write] sticky
+wire $nand2 B [output_net [find_flop {^u_register_bridge\.wdata_hold\[10\]}] Q] sticky
+set clear_n [new_net respin_clear_n]
+wire $nand2 Y $clear_n sticky
+set inv [inst ${group}_inv]
+wire $inv A $clear_n sticky
+set clear [new_net respin_clear]
+wire $inv Y $clear sticky
+set nor2 [inst ${group}_nor2]
+set flag_n [new_net respin_saturation_flag_n]
+wire $flop Q_N $flag_n sticky
+wire $nor2 A $flag_n sticky
+wire $nor2 B $clear sticky
+set keep [new_net respin_keep]
+wire $nor2 Y $keep sticky
+set mux [inst ${group}_mux2]
+wire $mux S $any sticky
+wire $mux A1 $any sticky
+wire $mux A0 $keep sticky
+set next [new_net respin_saturation_next]
+wire $mux X $next sticky
+wire $flop D $next sticky
+
+# gate counts
+dict for {change cells} $gates {
+    note "$change: [llength $cells] spare cells: [join [lsort $cells] { }]"
+    if {[llength $cells] > 30} {
+        error "respin: $change takes [llength $cells] cells, over 30"
+    }
+}
+
+# the touched nets are routed again, the rest keeps its wires
+set names [lsort [dict keys $touched]]
+note "[llength $names] nets touched"
+global_route -start_incremental
+foreach name $names {
+    set net [dict get $touched $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 0
+set open 0
+foreach name $names {
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+        note "unrouted: $name"
+        incr open
+    }
+}
+note "unrouted touched nets: $open"
+close $report
+write_db $::env(ECO_ODB)
