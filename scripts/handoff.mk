@@ -5,7 +5,7 @@ XOR_DIR ?= $(BUILD)/respin
 XOR_THREADS ?= 4
 XOR = $(PYTHON_EXE) scripts/xor_front_end.py --threads $(XOR_THREADS)
 
-.PHONY: xor xor-selftest
+.PHONY: xor xor-selftest views
 
 xor: $(BASE_GDS) $(RESPIN_GDS)
 	mkdir -p $(XOR_DIR)
@@ -31,3 +31,58 @@ xor-selftest: $(BASE_GDS)
 	grep -q "^XOR FAIL: an input could not be read" $(XOR_SELFTEST)/cut.txt
 	$(XOR) $< $< > $(XOR_SELFTEST)/same.txt 2>&1
 	grep -q "^XOR PASS" $(XOR_SELFTEST)/same.txt
+
+# hand-off views of a revision, from its final database
+REVISION ?= base
+VIEW_RESULTS ?= $(RESULTS)
+VIEWS_DIR := $(BUILD)/views/$(REVISION)
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+PLATFORM_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+views: $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v: $(FINAL_DIR)/$(DESIGN).gds
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_RESULTS)/6_final.odb flow/write_abstract.tcl
+	mkdir -p $(VIEW_WORK)
+	LEF=$@ $(call layout_script,flow/write_abstract.tcl,$<,$(VIEW_WORK)/lef.log)
+
+# The timing models are written without the input drivers. The model counts the clock port's
+# driver into every arc, and the chip would then read the block's timing apart from flat timing.
+$(VIEW_WORK)/model.func.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEW_WORK)
+	awk '/^[[:space:]]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' $< > $@
+
+# RC corners: the extraction rules are nominal, and the slow and fast corners take the flow's
+# maximum and minimum capacitance, 12% above and 6% below
+CAPACITANCE_slow_1p08V_125C := 1.12
+CAPACITANCE_typ_1p20V_25C := 1.00
+CAPACITANCE_fast_1p32V_m40C := 0.94
+
+$(VIEW_WORK)/rcx_%.rules: $(PLATFORM_RULES) scripts/scale_extraction_rules.py
+	mkdir -p $(VIEW_WORK)
+	$(PYTHON_EXE) scripts/scale_extraction_rules.py --capacitance $(CAPACITANCE_$*) $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_RESULTS)/6_final.odb $(VIEW_WORK)/model.func.sdc \
+		$(VIEW_WORK)/rcx_%.rules flow/write_corner_views.tcl flow/parasitics.tcl flow/extraction.tcl
+	mkdir -p $(VIEW_WORK)
+	CORNER=$* VIEWS=$(VIEWS_DIR) SDC=$(VIEW_WORK)/model.func.sdc RCX_RULES=$(VIEW_WORK)/rcx_$*.rules \
+	$(call layout_script,flow/write_corner_views.tcl,$<,$(VIEW_WORK)/corner_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb constraints/$(DESIGN).%.sdc flow/write_mode_sdc.tcl
+	mkdir -p $(VIEW_WORK)
+	SDC=constraints/$(DESIGN).$*.sdc OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
+
+.PRECIOUS: $(VIEW_WORK)/rcx_%.rules
