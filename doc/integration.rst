@@ -1,15 +1,18 @@
 Integration notes
 =================
 
-The image fusion engine (``fusion_engine``) is delivered as one flat hardened block in IHP SG13G2, about
-2,920 x 1,825 um at the estimated outline, which is fixed at RTL freeze. It takes detector channels A and B at
-the west edge, sends A, resampled B and a class for every pixel to the defect packer at the east edge, and is
-configured over AHB-Lite at the north edge. Ports, registers and their behaviour are specified in *Interface of
-the image fusion engine*, and the floorplan, grid and budgets are derived in *Design plan of the image fusion
-engine*. These notes give what the chip needs to connect and time the block.
+The image fusion engine (``fusion_engine``) is delivered as one flat hardened block in IHP SG13G2, with a die of
+2,683.26 x 1,684.54 um that was fixed at RTL freeze. It takes detector channels A and B at the west edge, sends A,
+resampled B and a class for every pixel to the defect packer at the east edge, and is configured over AHB-Lite at
+the north edge. Ports, registers and their behaviour are specified in *Interface of the image fusion engine*, and
+the floorplan, grid and budgets are derived in *Design plan of the image fusion engine*. These notes give what the
+chip needs to connect, supply and time the block.
 
-Clocks and resets
------------------
+The block is one level. Its timing views describe all of it, and there is no lower level whose parasitics or
+timing the chip would have to join.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -17,29 +20,155 @@ Clocks and resets
 
    * - Port
      - Edge
-     - Frequency
+     - Period
      - Notes
    * - ``pix_clk``
      - west
-     - 128 MHz
-     - pixel clock, shared with both detector channels and the packer
+     - 7.8125 ns
+     - pixel clock (128 MHz), shared with both detector channels and the packer
    * - ``fab_clk``
      - north
-     - 50 MHz
-     - AHB-Lite clock, asynchronous to ``pix_clk``, with no phase or frequency relation required
-   * - ``pix_rst_n``, ``fab_rst_n``
+     - 20.0 ns
+     - AHB-Lite clock (50 MHz), asynchronous to ``pix_clk``, with no phase or frequency relation required
+   * - both
      - west, north
-     - async
-     - active low, asserted asynchronously, released through a synchronizer in the block
+     - 40.0 ns
+     - scan shift (25 MHz), each clock from its own tester pin
 
-In shift mode both clocks run at 25 MHz. Each reset may be asserted alone at any time, and what each does is stated
-in section "Resets" of the interface specification. A pixel reset keeps the histogram and table contents. While
-``test_mode`` is 1 both reset synchronizers are bypassed, so the tester drives the resets directly.
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes. Each clock has a tree of its own inside
+the block, and the timing views give its insertion delay at each corner, so the chip's tree can be balanced
+against it. In run R12 ``pix_clk`` had 2.57 ns of insertion delay and 0.220 ns of skew at the slow corner. Every
+path between the two clocks stays inside the block and passes the register bridge's synchronizers.
 
-Port budgets count from the mean arrival of the block's clock at its registers. The chip may use up to 3.1 ns of
-the pixel period ahead of ``a_*`` and ``b_*``, and 3.5 ns after ``out_*``, and 9 ns each way on ``ahb_*``. The
-block's timing assumes an sg13g2_buf_4 driving every input, 20 fF on each ``out_*`` pin and 10 fF on every other
-output.
+Resets
+------
+
+``pix_rst_n`` and ``fab_rst_n`` are active low, may be asserted asynchronously at any time, and are released
+through a two-flop synchronizer in their own domain. Each may be asserted alone. Section "Resets" of the interface
+specification states the exact cycle bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Returns to reset values
+     - Keeps running or keeps its contents
+   * - ``pix_rst_n``
+     - pixel pipeline, every register, coefficient and floor. ``out_*`` is 0 until the output period of the first
+       frame after release, and the channel inputs are ignored until the next frame start. AHB-Lite transfers get
+       ERROR while the pixel domain counts as in reset.
+     - histogram and table contents, including a write in flight, which completes or is not done at all. The
+       AHB-Lite slave keeps answering.
+   * - ``fab_rst_n``
+     - AHB-Lite slave. It holds ``ahb_hreadyout`` at 0 and ``ahb_hresp`` at 1, then ends a waiting transfer with
+       ERROR and is idle. A transfer in flight is dropped.
+     - pixel path with its configuration. A write that had already crossed into the pixel domain completes or is
+       not done at all.
+
+While ``test_mode`` is 1 both synchronizers are bypassed, so the tester drives the resets directly.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 12 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place
+   * - West
+     - ``a_*``; ``b_*``, ``pix_clk``, ``pix_rst_n``
+     - 67; 69
+     - Metal3
+     - mouth of the A channel; spread over the B channels
+   * - East
+     - ``out_*``
+     - 147
+     - Metal3
+     - lanes 0 and 1 with the markers at the mouth of channel 01, lanes 2 and 3 at channel 23
+   * - North
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``
+     - 99
+     - Metal2
+     - over the centre region
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - Metal2
+     - along the whole edge, each chain's input beside its output, ``test_mode`` and ``scan_en`` in the middle
+
+Pins lie on the die boundary, at most 4 um apart within a group (200 um on the south edge). The LEF view gives
+their exact positions. The block's signals use Metal1 to Metal5, and TopMetal1 inside the block carries only the
+supply straps. The LEF view obstructs Metal1 to TopMetal1 over the whole block, so the chip crosses it on
+TopMetal2 alone.
+
+Power
+-----
+
+The supply pins are the block's vertical TopMetal1 straps, ``VDD`` and ``VSS``, 6.0 um wide, in pairs at a
+75.6 um pitch across the whole width and running the full height of the core. TopMetal2 is left to the chip. The
+chip's horizontal TopMetal2 straps must cross every TopMetal1 strap at a pitch of 900 um or less, with TopVia2 at
+each crossing. A TopMetal2 strap at least 6 um wide lets a crossing hold a 3 x 3 array of cuts.
+
+The specification limits static IR drop to 3% per rail, 36 mV at the typical 1.20 V. The block is one level, so
+this limit is its own and no share of it goes to a level below. Sign-off measured 0.04% (0.49 mV) for the block
+in run R12, with its TopMetal1 pins as ideal supplies. The remaining 2.96% (35.5 mV) is left to the chip's grid
+between its bumps and the block's pins, and the drop there adds to the block's. Because sign-off feeds the
+TopMetal1 straps along their whole length, the drop along a strap between two TopMetal2 crossings and in TopVia2
+counts to the chip's share. The plan estimates that part at 2.9 mV for the worst path at a 900 um crossing pitch
+(estimate).
+
+Port timing budgets
+-------------------
+
+Input and output delays are the chip's share of the period outside the block. They count from the mean arrival
+of the block's clock at its registers, and the SDC views state them against the clock pin of one such register.
+The block's timing assumes an sg13g2_buf_4 driving every input, 20 fF on each ``out_*`` pin and 10 fF on every
+other output, with 5% derates early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 25 25
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``a_*``, ``b_*``
+     - ``pix_clk``
+     - func
+     - 0.0, 3.1
+     -
+   * - ``out_*``
+     - ``pix_clk``
+     - func
+     -
+     - 0.0, 3.5
+   * - ``ahb_*``
+     - ``fab_clk``
+     - func
+     - 0.0, 9.0
+     - 0.0, 9.0
+   * - ``a_*``, ``b_*``, ``pix_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[14:0]``; ``out_*``,
+       ``scan_out[14:0]``
+     - ``pix_clk``
+     - shift
+     - 0.0, 10.0
+     - 0.0, 10.0
+   * - ``ahb_*``, ``fab_rst_n``, ``scan_in[15]``; ``scan_out[15]``
+     - ``fab_clk``
+     - shift
+     - 0.0, 10.0
+     - 0.0, 10.0
+
+In functional mode each reset has 5.0 ns from its pin to its synchronizer and no hold check, and ``test_mode``,
+``scan_en`` and ``scan_in`` are held at 0. Paths between the clocks are bounded to 7.8125 ns in functional mode and
+40 ns in shift mode, with no hold check.
 
 Channel timing
 --------------
@@ -64,64 +193,6 @@ The output is A's raster delayed by two line periods and 32 cycles, with one pix
 ``a_de``. B lines that break this timing give undefined resampled values in the rows that use them and set
 ``STATUS.WINDOW_MISS``, and nothing else is affected.
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - Edge
-     - Ports
-     - Place
-   * - West
-     - ``a_*``; ``b_*``, ``pix_clk``, ``pix_rst_n``
-     - y about 1,470 to 1,630 um; y about 190 to 1,280 um
-   * - East
-     - ``out_*``
-     - lanes 0 and 1 and the markers at y about 1,150 to 1,600 um, lanes 2 and 3 at y about 220 to 670 um
-   * - North
-     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``
-     - centre of the edge
-   * - South
-     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - centre of the edge
-
-Positions are at the estimated outline and follow the channels between the macro rows. The block's signals use
-Metal1 to Metal5. TopMetal1 inside the block carries only the supply straps, and
-TopMetal2 over the block is free for the chip.
-
-Power
------
-
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and ``VSS``, 6.0 um wide, in pairs at a
-75.6 um pitch across the whole width, running the full height of the block. The chip's horizontal TopMetal2 straps
-must cross every one of them at a pitch of 900 um or less, with TopVia2 at each crossing. A TopMetal2 strap at
-least 6 um wide lets a crossing hold a 3 x 3 array of cuts. The block's worst static drop is then 3.4 mV (estimate),
-against its 3% limit per rail (36 mV at 1.20 V). The chip's own drop in TopMetal2 and above adds to the block's.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 20 55
-
-   * - Chains
-     - Clock
-     - Length
-   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
-     - ``pix_clk``
-     - about 1,390 flops each (estimate), within 5% of each other
-   * - ``scan_in[15]`` to ``scan_out[15]``
-     - ``fab_clk``
-     - about 150 flops (estimate)
-
-Scan shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1, and the tester's budget is 10 ns
-each way on every port. ``test_mode`` forces every clock gate on and bypasses the reset synchronizers. In
-functional mode both are held at 0, and ``scan_out`` is then 0. The final chain lengths come from the stitched
-netlist.
-
 AHB-Lite
 --------
 
@@ -130,31 +201,117 @@ or an access to a histogram or table while the pixel path or the builder uses it
 and a write then has no effect. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and every beat of a burst is a
 transfer of its own. IDLE and BUSY get a zero-wait OKAY. Every NONSEQ or SEQ transfer waits while it crosses into
 the pixel domain and back, for a number of cycles that varies with the clock phase. Transfers run in order, one at
-a time. From at most 3 ``fab_clk`` cycles after ``pix_rst_n`` falls until at most 6 after it rises, every transfer
-gets ERROR. During a fabric reset the slave holds ``ahb_hreadyout`` at 0 and ``ahb_hresp`` at 1, and then ends any
-waiting transfer with ERROR, as section "Resets" of the interface specification states.
+a time.
+
+Scan and test mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Length in run R12
+   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
+     - ``pix_clk``
+     - 911 or 912 flops each
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``fab_clk``
+     - 91 flops
+
+Scan shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` forces every clock
+gate on and bypasses both reset synchronizers. In functional mode both are held at 0, and ``scan_out``, which is
+gated by ``scan_en``, is then 0. No chain mixes clocks. The spare cells' flops are outside the chains, and the
+respin's new flop joins an existing chain, which then grows by one. The order of every chain comes from the
+stitched netlist, and the flow's chain list records it.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout, for the base revision and for the metal-only respin. The respin
-keeps every pin, and its layers through Contact are identical to the base revision's.
+``make views`` builds the views of a revision from its final database into ``build/views/REVISION/``.
+``REVISION`` defaults to ``base`` and ``VIEW_RESULTS``, the revision's results folder, to the flow's own, so a
+clean checkout builds the base revision's views through the whole flow first. The respin's views come from the
+same target with ``REVISION=respin`` and ``VIEW_RESULTS`` set to the respin's results folder. The views are build
+outputs and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 58
 
    * - View
-     - Content
+     - File
+     - How it is built
    * - GDS
-     - the routed block with fill
+     - ``fusion_engine.gds``
+     - copy of the final GDS, the routed block with fill
    * - LEF
-     - abstract with signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
+     - ``fusion_engine.lef``
+     - abstract of the final database: signal pins, the ``VDD`` and ``VSS`` straps on TopMetal1 as supply pins,
+       and an obstruction over the whole block on every layer that it uses, Metal1 to TopMetal1
+   * - Netlist
+     - ``fusion_engine.v``
+     - copy of the final Verilog netlist, with scan chains, clock trees and spare cells and without fill
    * - Liberty
-     - timing views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-   * - netlist
-     - the final Verilog netlist with scan chains, clock tree and spare cells
+     - ``fusion_engine_CORNER.lib``
+     - timing model of the functional mode at each corner, each written in a session of its own with only that
+       corner's libraries loaded, on that corner's SPEF
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``fusion_engine_CORNER.spef``
+     - extraction of the routed block at each corner, with the project's extraction setup
    * - SDC
-     - the block's constraints in functional and shift modes
+     - ``fusion_engine.func.sdc``, ``fusion_engine.shift.sdc``
+     - the committed constraints of each mode as read behind the built clock tree and written out again, so that
+       the port budgets stand as delays against a register's clock pin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 24 30
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Extraction
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - maximum, capacitance 12% above nominal
+   * - ``typ_1p20V_25C``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - minimum, capacitance 6% below nominal
+
+The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow's timing does. The
+extraction rules are nominal, and the slow and fast corners scale their capacitance by the same margins that the
+flow's routed timing uses. Resistance is the nominal one at every corner, with the technology LEF's cut
+resistances.
+
+The timing models are written from a copy of the functional SDC without its ``set_driving_cell`` line, which is
+made at build time. A driver on the clock port would be counted into every arc of the model, and the chip would
+then time the block apart from flat timing. The models are written with the SDC's 5% derates in force. In them
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 and have no arcs, so shift mode is timed at the chip with
+the netlist, the SPEF and the shift SDC.
+
+Layer XOR
+---------
+
+The metal-only respin must leave every front-end layer through Contact as it was in the base revision.
+``make xor`` compares the base and respin GDS (``BASE_GDS`` and ``RESPIN_GDS``, by default the base's final GDS
+and ``build/respin/flow/final/fusion_engine.gds``) and writes its report to ``build/respin/xor.txt``. Both tops are
+read flat and compared by XOR in tiles, layer by layer. The layers come from the kit's layer table and stream map.
+Every layer outside the wiring stack of Metal1 to TopMetal2 and its vias is compared, which covers the wells,
+implants, Activ, GatPoly, Cont and every other front-end layer, and also the kit's marker layers. A layer that the
+kit does not define fails the comparison. Texts are not compared. The report gives the layers compared, the shapes
+and XOR polygons of each, and a verdict, and the check exits non-zero on any difference or on an unreadable
+input. ``make xor-selftest`` shows it failing on a standard cell moved by one site, on a layer that the kit lacks
+and on a cut file, and passing the base against itself.
+
+Respin revision
+---------------
+
+The respin's views, its sign-off run and its layer XOR against the base revision are recorded here once the
+respin is signed off.
