@@ -8,7 +8,7 @@ foreach macro $macros {
 read_db $::env(ODB)
 
 # The committed constraints are written out as read behind the built tree, so the port budgets
-# stand as delays from a register's clock pin and the file needs no helper of its own.
+# stand as delays from a register's clock pin and the file reads without the sign-off SDC procedures.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 write_sdc $::env(OUT)
