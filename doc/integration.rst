@@ -283,12 +283,13 @@ outputs and are not kept in the repository.
    * - ``fast_1p32V_m40C``
      - fast, 1.32 V, -40 C
      - fast, 1.32 V, -55 C
-     - minimum, capacitance 6% below nominal
+     - minimum, capacitance 12% below nominal
 
-The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow's timing does. The
-extraction rules are nominal, and the slow and fast corners scale their capacitance by the same margins that the
-flow's routed timing uses. Resistance is the nominal one at every corner, with the technology LEF's cut
-resistances.
+The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow's timing does. Standard
+cells are timed with the flow platform's Liberty, as the flow and sign-off time them. The extraction rules are
+the platform's nominal ones; the slow and fast corners scale every capacitance by 1.12 and 0.88, as sign-off
+prices those corners and as the flow's routed timing extracts them. Resistance is the nominal one at every
+corner, with the technology LEF's cut resistances.
 
 The timing models are written from a copy of the functional SDC without its ``set_driving_cell`` line, which is
 made at build time. A driver on the clock port would be counted into every arc of the model, and the chip would

@@ -40,10 +40,10 @@ foreach {upper lower} {0 1 2 3} {
     }
     set left [expr {$left - round($::env(MACRO_HALO) * $dbu)}]
     set name lanes$upper$lower
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $left $bottom [$core xMax] $top
-    set group [odb::dbGroup_create $region $name]
+    set lane_region [odb::dbRegion_create $block $name]
+    $lane_region setRegionType INCLUSIVE
+    odb::dbBox_create $lane_region $left $bottom [$core xMax] $top
+    set group [odb::dbGroup_create $lane_region $name]
     set count 0
     foreach lane [list $upper $lower] {
         foreach inst [dict get $members $lane] {

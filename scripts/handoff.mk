@@ -39,7 +39,6 @@ VIEWS_DIR := $(BUILD)/views/$(REVISION)
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
-PLATFORM_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 views: $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
@@ -65,24 +64,19 @@ $(VIEW_WORK)/model.func.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEW_WORK)
 	awk '/^[[:space:]]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' $< > $@
 
-# RC corners: the extraction rules are nominal, and the slow and fast corners take the flow's
-# maximum and minimum capacitance, 12% above and 6% below
-CAPACITANCE_slow_1p08V_125C := 1.12
-CAPACITANCE_typ_1p20V_25C := 1.00
-CAPACITANCE_fast_1p32V_m40C := 0.94
-
-$(VIEW_WORK)/rcx_%.rules: $(PLATFORM_RULES) scripts/scale_extraction_rules.py
-	mkdir -p $(VIEW_WORK)
-	$(PYTHON_EXE) scripts/scale_extraction_rules.py --capacitance $(CAPACITANCE_$*) $< $@
+# RC corners as sign-off prices them: nominal rules at the typical corner, capacitance x1.12 at
+# the slow one and x0.88 at the fast one
+RULES_slow_1p08V_125C := $(RCX_MAX_RULES)
+RULES_typ_1p20V_25C := $(RCX_NOMINAL)
+RULES_fast_1p32V_m40C := $(RCX_MIN_RULES)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_RESULTS)/6_final.odb $(VIEW_WORK)/model.func.sdc \
-		$(VIEW_WORK)/rcx_%.rules flow/write_corner_views.tcl flow/parasitics.tcl flow/extraction.tcl
+		$(RCX_MAX_RULES) $(RCX_MIN_RULES) flow/write_corner_views.tcl flow/extraction.tcl
 	mkdir -p $(VIEW_WORK)
-	CORNER=$* VIEWS=$(VIEWS_DIR) SDC=$(VIEW_WORK)/model.func.sdc RCX_RULES=$(VIEW_WORK)/rcx_$*.rules \
+	CORNER=$* VIEWS=$(VIEWS_DIR) SDC=$(VIEW_WORK)/model.func.sdc RCX_RULES=$(RULES_$*) \
 	$(call layout_script,flow/write_corner_views.tcl,$<,$(VIEW_WORK)/corner_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb constraints/$(DESIGN).%.sdc flow/write_mode_sdc.tcl
 	mkdir -p $(VIEW_WORK)
 	SDC=constraints/$(DESIGN).$*.sdc OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
 
-.PRECIOUS: $(VIEW_WORK)/rcx_%.rules
