@@ -1,8 +1,10 @@
 # Each pair of lanes keeps its logic in the channel between its two rows of macros: lanes 0 and 1 in
 # channel 01, lanes 2 and 3 in channel 23. Left free, the placer drew the logic of all four lanes
 # into channel 01 (R14), up to 900 um from the histograms of lanes 2 and 3, and their update loops
-# then ran the read data there and back through long repair buffers. A region of the inclusive kind
-# holds the lanes' cells inside it and lets other cells in.
+# then ran the read data there and back through long repair buffers. The placer keeps other cells out
+# of a region, so each region is a band across the middle of its channel, sized for its cells at
+# half density; a region over the whole channel left the rest of the design 7,255 sites short after
+# the clock tree (R15).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -39,6 +41,18 @@ foreach {upper lower} {0 1 2 3} {
         error "lane regions: lanes $upper and $lower face no channel"
     }
     set left [expr {$left - round($::env(MACRO_HALO) * $dbu)}]
+    set area 0.0
+    foreach lane [list $upper $lower] {
+        foreach inst [dict get $members $lane] {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    set height [expr {max(60.0 * $dbu, $area / 0.5 / ([$core xMax] - $left))}]
+    set middle [expr {($top + $bottom) / 2.0}]
+    set row [expr {3.78 * $dbu}]
+    set bottom [expr {round(floor(($middle - $height / 2.0) / $row) * $row)}]
+    set top [expr {round(ceil(($middle + $height / 2.0) / $row) * $row)}]
     set name lanes$upper$lower
     set lane_region [odb::dbRegion_create $block $name]
     $lane_region setRegionType INCLUSIVE

@@ -96,21 +96,37 @@ for {set column 0} {$column < $columns} {incr column} {
 # Beside each lane's count increment, the cells of the respin's saturating count: four NAND4, a NOR4
 # and an inverter make the increment from an all-ones detect of the kept operand count_value, and a
 # NAND2 the lane's saturation event. The grid's groups are 110 um apart with one NAND4 each, so the
-# detect would otherwise reach over several groups and lengthen the update loop. One more of each kind
-# is kept in hand. Inputs are tied low through tie cells of at most eight loads.
+# detect would otherwise reach over several groups and lengthen the update loop. The NOR4 and the
+# inverter are of double strength, since the detect runs inside the loop; the event's NAND2 is of
+# fourfold strength, since it drives the long wire to the sticky flag, up to 1.5 mm away: at single
+# strength that wire took 2.2 ns (R15). One more of each kind is kept in hand. Inputs are tied low
+# through tie cells of at most eight loads.
 set lane_kinds {
     nand4a sg13g2_nand4_1 nand4b sg13g2_nand4_1 nand4c sg13g2_nand4_1 nand4d sg13g2_nand4_1
-    nand4e sg13g2_nand4_1 nor4a sg13g2_nor4_1 nor4b sg13g2_nor4_1 inva sg13g2_inv_1 invb sg13g2_inv_1
-    nand2a sg13g2_nand2_1 nand2b sg13g2_nand2_1
+    nand4e sg13g2_nand4_1 nor4a sg13g2_nor4_2 nor4b sg13g2_nor4_2 inva sg13g2_inv_2 invb sg13g2_inv_2
+    nand2a sg13g2_nand2_4 nand2b sg13g2_nand2_4
 }
 set lane_groups 0
-# drivers of each lane's operand nets, by lane
+# drivers of each lane's operand nets, and the adder's carry-in pins, which a tie-high drives, by lane
 set operand_drivers {}
 foreach net [$block getNets] {
     if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.count_value\\?\[\d+\\?\]$} [$net getName] -> lane]} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             dict lappend operand_drivers $lane [$iterm getInst]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+    set net [[$inst findITerm L_HI] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$load getMaster] isSequential]
+            && [regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} [$load getName] -> lane]} {
+            # counted four times: the detect's output drives these pins
+            dict lappend operand_drivers $lane $load $load $load $load
         }
     }
 }

@@ -248,6 +248,57 @@ if {$after eq ""} {
     error "respin: [$before getName] ends its chain"
 }
 wire $flop SCD $chain_net sticky
+# the chain that takes the flop: walk back from the flop before it to the chain's first flop
+# (through the buffers that hold repair puts on scan paths)
+proc scan_driver {net} {
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "respin: scan path through [$driver getName], which is no buffer"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "respin: scan path of over 50 buffers"
+}
+set first $before
+while 1 {
+    set driver [scan_driver [[$first findITerm SCD] getNet]]
+    if {$driver eq ""} break
+    set first $driver
+}
+set chains [open $::env(SCAN_CHAINS_IN)]
+set lines [split [string trim [read $chains]] \n]
+close $chains
+set spliced ""
+set out [open $::env(SCAN_CHAINS_OUT) w]
+foreach line $lines {
+    set fields [split $line " "]
+    lassign $fields chain clock length head tail
+    if {$head eq [$first getName]} {
+        lset fields 2 [expr {$length + 1}]
+        set spliced $chain
+    }
+    puts $out [join $fields " "]
+}
+close $out
+if {$spliced eq ""} {
+    error "respin: no chain starts at [$first getName]"
+}
+note "scan: chain $spliced is one flop longer"
 set flag [new_net respin_saturation_flag]
 wire $flop Q $flag sticky
 wire $after SCD $flag

@@ -1,0 +1,41 @@
+# Metal-only respin: a script on the routed base database, then the flow's last stage (report,
+# netlist, DEF and GDS) as a variant of its own
+RESPIN_DIR := $(BUILD)/respin
+RESPIN_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/respin
+RESPIN_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/respin
+RESPIN_FINAL := $(RESPIN_DIR)/flow/final
+RESPIN_SCRIPTS := flow/respin/eco.tcl flow/fastroute.tcl flow/route_layers.tcl
+
+.PHONY: respin respin-report
+respin: $(RESPIN_FINAL)/$(DESIGN).gds $(RESPIN_DIR)/room.txt
+
+$(RESPIN_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/$(DESIGN).def $(RESPIN_SCRIPTS)
+	rm -rf $(RESPIN_RESULTS) $(RESPIN_REPORTS)
+	mkdir -p $(RESPIN_RESULTS) $(RESPIN_REPORTS) $(RESPIN_DIR)
+	ECO_REPORT=$(RESPIN_DIR)/eco.txt ECO_DRC=$(abspath $(RESPIN_DIR))/eco_drc.rpt ECO_ODB=$@ \
+	SCAN_CHAINS_IN=$(REPORTS)/scan_chains.txt SCAN_CHAINS_OUT=$(RESPIN_REPORTS)/scan_chains.txt \
+	$(call layout_script,flow/respin/eco.tcl,$(RESULTS)/6_final.odb,$(RESPIN_DIR)/eco.log) || \
+		{ tail -n 20 $(RESPIN_DIR)/eco.log; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(RESPIN_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(RESPIN_RESULTS)/5_route.sdc
+
+$(RESPIN_FINAL)/$(DESIGN).gds $(RESPIN_FINAL)/$(DESIGN).def &: $(RESPIN_RESULTS)/6_1_fill.odb flow/final.mk
+	rm -f $(RESPIN_RESULTS)/6_final.*
+	$(ORFS) FLOW_VARIANT=respin do-6_final.sdc do-6_report do-gds
+	mkdir -p $(RESPIN_FINAL)
+	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_FINAL)/$(DESIGN).gds
+	cp $(RESPIN_RESULTS)/6_final.def $(RESPIN_FINAL)/$(DESIGN).def
+
+# timing of the paths that the respin changes, on both revisions
+respin-report: $(RESPIN_DIR)/room.txt
+
+$(RESPIN_DIR)/room_%.txt: flow/respin/report.tcl flow/extraction.tcl $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(FUNC_SDC)
+	mkdir -p $(RESPIN_DIR)
+	MODE=func SDC=$(FUNC_SDC) REPORT_STEM=$(abspath $(RESPIN_DIR))/room_$* \
+	$(call layout_script,flow/respin/report.tcl,$(if $(filter base,$*),$(RESULTS)/6_final.odb,$(RESPIN_RESULTS)/6_final.odb),$(RESPIN_DIR)/room_$*.log)
+
+$(RESPIN_DIR)/room_base.txt: $(FINAL_DIR)/$(DESIGN).def
+$(RESPIN_DIR)/room_respin.txt: $(RESPIN_FINAL)/$(DESIGN).def
+
+$(RESPIN_DIR)/room.txt: $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_respin.txt
+	cat $^ > $@
