@@ -215,3 +215,28 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The kit's antenna deck counts a driver that only a higher metal joins as protection, so it passes
+# most long nets into a macro. This stricter copy, written into the build from the kit's deck, counts
+# no such driver. It runs outside CI (about 20 minutes).
+ANTENNA_DIR := $(BUILD)/antenna
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(ANTENNA_DIR)/strict.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	! cmp -s $< $@
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(ANTENNA_DIR)/strict.drc $(FINAL_DIR)/$(DESIGN).gds
+	klayout -b -r $< -rd input=$(abspath $(FINAL_DIR))/$(DESIGN).gds -rd topcell=$(DESIGN) \
+		-rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb > $(ANTENNA_DIR)/strict.log 2>&1
+	$(PYTHON_EXE) scripts/count_markers.py $(ANTENNA_DIR)/strict.lyrdb | tee $(ANTENNA_DIR)/strict.txt
+
+# one marker put into the report must fail the count
+antenna-strict-selftest: $(ANTENNA_DIR)/strict.lyrdb
+	sed "0,/<items>/s//<items><item><category>'Ant.b_Metal3'<\/category><cell>$(DESIGN)<\/cell><\/item>/" $< > $(ANTENNA_DIR)/marked.lyrdb
+	if $(PYTHON_EXE) scripts/count_markers.py $(ANTENNA_DIR)/marked.lyrdb > $(ANTENNA_DIR)/marked.txt; then \
+		echo "the marker count passed a report with a marker"; exit 1; fi
+	grep -q "^Ant.b_Metal3 *1" $(ANTENNA_DIR)/marked.txt

@@ -98,15 +98,16 @@ for {set column 0} {$column < $columns} {incr column} {
 # NAND2 the lane's saturation event. The grid's groups are 110 um apart with one NAND4 each, so the
 # detect would otherwise reach over several groups and lengthen the update loop. The NOR4 and the
 # inverter are of double strength, since the detect runs inside the loop; the event's NAND2 is of
-# fourfold strength, since it drives the long wire to the sticky flag, up to 1.5 mm away: at single
+# double strength, since it drives the long wire to the sticky flag, up to 1.5 mm away: at single
 # strength that wire took 2.2 ns (R15). One more of each kind is kept in hand. Inputs are tied low
 # through tie cells of at most eight loads.
 set lane_kinds {
     nand4a sg13g2_nand4_1 nand4b sg13g2_nand4_1 nand4c sg13g2_nand4_1 nand4d sg13g2_nand4_1
     nand4e sg13g2_nand4_1 nor4a sg13g2_nor4_2 nor4b sg13g2_nor4_2 inva sg13g2_inv_2 invb sg13g2_inv_2
-    nand2a sg13g2_nand2_4 nand2b sg13g2_nand2_4
+    nand2a sg13g2_nand2_2 nand2b sg13g2_nand2_2
 }
 set lane_groups 0
+set lane_points {}
 # drivers of each lane's operand nets, and the adder's carry-in pins, which a tie-high drives, by lane
 set operand_drivers {}
 foreach net [$block getNets] {
@@ -183,12 +184,63 @@ for {set lane 0} {$lane < 16} {incr lane} {
     foreach inst $lane_cells {
         $inst setDoNotTouch 1
     }
+    lappend lane_points [list $x $y]
     puts [format "spares: lane %d detect group at (%.1f, %.1f) um" $lane $x $y]
     incr lane_groups
 }
 if {$lane_groups == 0} {
     error "spares: no lane detect groups"
 }
+
+# The cells of the respin's sticky flag: a scan flop with reset, a NAND4 that joins the lanes' events,
+# a NAND2 and an inverter for the clear, a NOR2 and a MUX2 for the next state. They stand at the middle
+# of the four lanes' detect groups, or at the nearest place free of macros, since the events arrive
+# late in the cycle and the flag has 4 ns to spare on its way to the STATUS read multiplexer (R15).
+# Named apart from the grid, so that the respin's sign-off can name the flop that joins the clock tree.
+set x [expr {[tcl::mathop::+ {*}[lmap point $lane_points {lindex $point 0}]] / [llength $lane_points]}]
+set y [expr {[tcl::mathop::+ {*}[lmap point $lane_points {lindex $point 1}]] / [llength $lane_points]}]
+set point [free_point $x $y $keepouts]
+if {$point eq ""} {
+    error "spares: no free place for the sticky flag's group"
+}
+lassign $point x y
+set sticky_kinds {flop sg13g2_sdfrbp_1 nand4 sg13g2_nand4_1 nand2 sg13g2_nand2_1 inv sg13g2_inv_1 nor2 sg13g2_nor2_1 mux2 sg13g2_mux2_1}
+set offset 0.0
+set loads {}
+set sticky_cells {}
+foreach {kind master} $sticky_kinds {
+    set inst [odb::dbInst_create $block [$db findMaster $master] spare_sticky_$kind]
+    $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend sticky_cells $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend loads $iterm
+        }
+    }
+    set offset [expr {$offset + 5.0}]
+}
+set index 0
+while {[llength $loads]} {
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_sticky_tie$index]
+    $tie setLocation [expr {round(($x + 5.0 * $index) * $dbu)}] [expr {round(($y + 3.78) * $dbu)}]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block spare_sticky_low$index]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $loads 0 7] {
+        $iterm connect $net
+    }
+    set loads [lrange $loads 8 end]
+    $tie setDoNotTouch 1
+    incr index
+}
+foreach inst $sticky_cells {
+    # the flop stays free, as in the grid
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+        $inst setDoNotTouch 1
+    }
+}
+puts [format "spares: sticky flag group at (%.1f, %.1f) um" $x $y]
 
 global_connect
 puts "spares: $spare_groups groups of [dict size $kinds] cells, and $lane_groups lane detect groups"

@@ -173,18 +173,9 @@ if {[llength $status_pin] != 1} {
 }
 lassign [lindex $status_pin 0] status_cell status_name
 
-# the spare group nearest to that pin, with the kinds that the flag needs
-set group ""
-set best 1e9
-foreach inst [$block getInsts] {
-    if {![regexp {^(spare_\d+_\d+)_flop$} [$inst getName] -> name]} continue
-    set reach [distance $inst $status_cell]
-    if {$reach < $best} {
-        set best $reach
-        set group $name
-    }
-}
-note [format "sticky flag from spare group %s, %.0f um from %s" $group $best [$status_cell getName]]
+# the sticky flag's own spare group, placed beside that pin in the base
+set group spare_sticky
+note [format "sticky flag from spare group %s, %.0f um from %s" $group [distance [inst ${group}_flop] $status_cell] [$status_cell getName]]
 set flop [inst ${group}_flop]
 set window_flag [find_flop {^u_control_registers\.window_miss_flag}]
 foreach pin {RESET_B SCE} {
