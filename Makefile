@@ -170,7 +170,7 @@ CHECK_FLOORPLAN = $(PYTHON_EXE) scripts/check_floorplan.py --netlist $(NETLIST) 
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(CHECK_FLOORPLAN) --def $<
 
-# one line buffer flipped between R0 and MX must fail the check
+# one line buffer flipped between R0 and MX, and a die 5 nm off the frozen outline, must fail the check
 check-floorplan-selftest: $(FLOW_DIR)/placed.def
 	mkdir -p $(BUILD)/selftest
 	awk '/u_b_line2[.]/ && /RM_IHPSG13_1P_512x64/ && / (N|FS) ;/ && !done { if (!sub(/ FS ;/, " N ;")) sub(/ N ;/, " FS ;"); done = 1 } { print }' \
@@ -178,6 +178,10 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/flipped.def > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan passed a flipped macro"; exit 1; fi
 	grep -q "u_b_line2.*orientation" $(BUILD)/selftest/check.log
+	sed 's/^DIEAREA ( 0 0 ) ( [0-9]* [0-9]* ) ;/DIEAREA ( 0 0 ) ( 2683260 1684540 ) ;/' $< > $(BUILD)/selftest/die.def
+	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/die.def > $(BUILD)/selftest/die.log 2>&1; then \
+		echo "check-floorplan passed a die off the frozen outline"; exit 1; fi
+	grep -q "FAIL die 2683.26 x 1684.54 um.*not the frozen outline" $(BUILD)/selftest/die.log
 
 # slack and electrical limits of the routed design, by the sign-off command at every corner and
 # mode; what fails must be listed in tb/pending, the list of open items

@@ -162,7 +162,7 @@ def check_outline(die, rows, settings, netlist, sizes):
         passed(f"{die_text}, the frozen outline")
     else:
         fail(f"{die_text} at {die}, not the frozen outline {FROZEN_DIE}")
-    frozen = (" ".join(f"{v:g}" for v in FROZEN_DIE), " ".join(f"{v:g}" for v in FROZEN_CORE))
+    frozen = (" ".join(f"{v:.10g}" for v in FROZEN_DIE), " ".join(f"{v:.10g}" for v in FROZEN_CORE))
     flow = (" ".join(settings.get("DIE_AREA", "").split()), " ".join(settings.get("CORE_AREA", "").split()))
     if "CORE_UTILIZATION" in settings or flow != frozen:
         fail(f"flow sets DIE_AREA '{flow[0]}', CORE_AREA '{flow[1]}' and CORE_UTILIZATION "

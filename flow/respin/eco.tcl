@@ -211,22 +211,31 @@ set clock_tie [[[$flop findITerm CLK] getNet] getName]
 wire $flop CLK $leaf sticky
 note "flop clock pin off its tie net $clock_tie"
 
-# scan: after the nearest pix_clk scan flop whose scan output feeds another flop's SCD
+# scan: after the nearest scan flop of a pix_clk chain whose scan output feeds another flop's SCD
 set before ""
 set best 1e9
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_sdfrbp* $master] || [string match spare_* [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getName] ne [$leaf getName]} continue
+    if {$clock eq "NULL" || [string match *fab_clk* [$clock getName]]} continue
     set reach [distance $inst $flop]
-    if {$reach < $best} {
+    if {$reach >= $best} continue
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} continue
+    set feeds 0
+    foreach iterm [$q getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set feeds 1
+        }
+    }
+    if {$feeds} {
         set best $reach
         set before $inst
     }
 }
 if {$before eq ""} {
-    error "respin: no scan flop on [$leaf getName]"
+    error "respin: no pix_clk scan flop that feeds another"
 }
 set chain_net [output_net $before Q]
 set after ""
