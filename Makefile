@@ -129,7 +129,7 @@ OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targ
 
 signoff: final $(FLOW_DIR)/routed_func.txt
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
@@ -162,7 +162,7 @@ equivalence: $(FINAL_DIR)/$(DESIGN).def
 	$(call equivalence,$(EQ_DIR))
 
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff-early
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff-early
 
 CHECK_FLOORPLAN = $(PYTHON_EXE) scripts/check_floorplan.py --netlist $(NETLIST) --config flow/config.mk flow/route.mk \
 	--routing flow/fastroute.tcl
@@ -186,11 +186,11 @@ check-floorplan-selftest: $(FLOW_DIR)/placed.def
 # slack and electrical limits of the routed design, by the sign-off command at every corner and
 # mode; what fails must be listed in tb/pending, the list of open items
 signoff-slack: $(FINAL_DIR)/$(DESIGN).def
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(BUILD)/ci/signoff-slack
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical --out $(BUILD)/ci/signoff-slack
 
 # the front-end checks of the sign-off command: lock, design, bench, coverage and mutants
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-bench
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-bench
 
 # continuous integration: every step above that a clean checkout can run, each reported
 ci:
