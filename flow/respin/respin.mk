@@ -39,3 +39,24 @@ $(RESPIN_DIR)/room_respin.txt: $(RESPIN_FINAL)/$(DESIGN).def
 
 $(RESPIN_DIR)/room.txt: $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_respin.txt
 	cat $^ > $@
+
+# equivalence of the respin's routed netlist with the patched RTL, as for the base
+RESPIN_EQ_DIR := $(RESPIN_DIR)/equivalence
+.PHONY: respin-equivalence
+respin-equivalence: RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_DIR)/src/design.json)
+respin-equivalence: $(RESPIN_FINAL)/$(DESIGN).def $(RESPIN_DIR)/synth/$(DESIGN).v
+	rm -rf $(RESPIN_EQ_DIR)
+	mkdir -p $(RESPIN_EQ_DIR)/in
+	$(PYTHON_EXE) scripts/remove_ports.py --port scan_out $(RESPIN_RESULTS)/6_final.v > $(RESPIN_EQ_DIR)/in/net.v
+	cp -r $(RESPIN_DIR)/synth/stages $(RESPIN_EQ_DIR)/in/st
+	$(call equivalence,$(RESPIN_EQ_DIR))
+
+# the project's own checks on the respin: scan flush through all 16 chains with the spliced flop,
+# the reset simulation, and the layer XOR against the base
+.PHONY: respin-scan-flush respin-reset-x
+respin-scan-flush: $(RESPIN_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory scan-flush SIM_NETLIST=$(RESPIN_RESULTS)/6_final.v \
+		SCAN_CHAINS=$(RESPIN_REPORTS)/scan_chains.txt NETLIST_SIM_DIR=$(BUILD)/verif-respin
+
+respin-reset-x: $(RESPIN_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory reset-x SIM_NETLIST=$(RESPIN_RESULTS)/6_final.v NETLIST_SIM_DIR=$(BUILD)/verif-respin
