@@ -64,22 +64,26 @@ for {set lane 0} {$lane < 4} {incr lane} {
         worst "lane $lane loop from $name (slow)" max slow -from $starts -through $operand -to $words
     }
     if {$respin} {
-        worst "lane $lane increment (slow)" max slow -through [pins_of respin_lane${lane}_increment] -to $words
-        worst "lane $lane saturation event (slow)" max slow -through [pins_of respin_lane${lane}_saturation_n]
-        worst "lane $lane saturation event hold (fast)" min fast -through [pins_of respin_lane${lane}_saturation_n]
+        foreach scene {slow fast} {
+            foreach {delay kind} {max setup min hold} {
+                worst "lane $lane increment $kind ($scene)" $delay $scene -through [pins_of respin_lane${lane}_increment] -to $words
+                worst "lane $lane saturation event $kind ($scene)" $delay $scene -through [pins_of respin_lane${lane}_saturation_n]
+            }
+        }
     }
 }
 if {$respin} {
     set flop [get_cells -of_objects [get_pins -of_objects [get_nets respin_saturation_next] -filter "direction == input"]]
-    worst "sticky flag D (slow)" max slow -to [get_pins -of_objects $flop -filter "name == D"]
-    worst "sticky flag D hold (fast)" min fast -to [get_pins -of_objects $flop -filter "name == D"]
-    worst "sticky flag scan in hold (fast)" min fast -to [get_pins -of_objects $flop -filter "name == SCD"]
-    worst "sticky flag Q (slow)" max slow -from [get_pins -of_objects $flop -filter "name == CLK"]
-    worst "sticky flag Q hold (fast)" min fast -from [get_pins -of_objects $flop -filter "name == CLK"]
     foreach scene {slow fast} {
-        set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
-        puts $out [format "sticky flag clock arrival (%s) %.3f ns" $scene [get_property $clock_pin arrival_max_rise]]
+        foreach {delay kind} {max setup min hold} {
+            worst "sticky flag D $kind ($scene)" $delay $scene -to [get_pins -of_objects $flop -filter "name == D"]
+            worst "sticky flag scan in $kind ($scene)" $delay $scene -to [get_pins -of_objects $flop -filter "name == SCD"]
+            worst "sticky flag Q $kind ($scene)" $delay $scene -from [get_pins -of_objects $flop -filter "name == CLK"]
+        }
     }
+    set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
+    puts $out [format "sticky flag clock arrival (slow) %.3f ns, on %s" [get_property $clock_pin arrival_max_rise] \
+        [get_full_name [get_nets -of_objects $clock_pin]]]
 }
 puts $out [format "design setup %.3f ns (slow), hold %.3f ns (fast)" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 close $out
