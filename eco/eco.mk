@@ -50,4 +50,4 @@ $(RESPIN_NETLIST): $(RESPIN_DIR)/rtl.sha256 $(FUNC_SDC) tools/synth.tcl
 
 # the front-end checks of the sign-off command on the patched copy
 signoff-respin-bench: respin-src
-	signoff run signoff/$(DESIGN)_respin.toml --only lock,design,bench --out $(BUILD)/ci/respin-bench
+	signoff run signoff/$(DESIGN)_respin.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/ci/respin-bench

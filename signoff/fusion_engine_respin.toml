@@ -2,10 +2,39 @@ include = "signoff/fusion_engine.limits.toml"
 design = "build/respin/src/design.json"
 patience = 3
 
+# the build folder of the base; the respin's files lie in its respin/ folder
+[vars]
+build = "build"
+
 [files]
-synth = "build/respin/synth/fusion_engine.v"
-def = "build/respin/flow/final/fusion_engine.def"
-gds = "build/respin/flow/final/fusion_engine.gds"
+synth = "$build/respin/synth/fusion_engine.v"
+def = "$build/respin/flow/final/fusion_engine.def"
+gds = "$build/respin/flow/final/fusion_engine.gds"
+
+# A metal-only change on the routed base: every cell keeps its place, the front-end layers stay as they
+# are, the clock tree keeps its cells and places, and the pins and outline do not move.
+[frozen]
+start = "$build/flow/final/fusion_engine.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
+except = ["spare_sticky_flop"]
+reason = "the sticky flag's flop is a spare of the base that joins an existing pix_clk leaf, as the respin specifies; no clock buffer is added or resized"
+
+# the change is made from spare cells by rewiring alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

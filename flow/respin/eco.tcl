@@ -107,6 +107,68 @@ proc tie_driven {net master} {
     return 0
 }
 
+# The net of a buffer tree, rooted where the given net's value is made, that lies nearest to a spare
+# and has a load to spare under the fanout limit of 8. A new load then adds the least wire and breaks
+# no fanout or capacitance limit (a reset leaf of 8 loads and a flop's output across a lane did, R16).
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc loads_of {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            incr loads
+        }
+    }
+    expr {$loads + [llength [$net getBTerms]]}
+}
+proc tap {net inst} {
+    set root $net
+    while 1 {
+        set driver [driver_of $root]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    set tree [list $root]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getIoType] ne "OUTPUT" && [is_buffer $load]} {
+                set out [[$load findITerm X] getNet]
+                if {$out ne "NULL" && [lsearch -exact $tree $out] < 0} {
+                    lappend tree $out
+                }
+            }
+        }
+    }
+    lassign [location $inst] x y
+    set best ""
+    set reach 1e9
+    foreach candidate $tree {
+        if {[loads_of $candidate] >= 8} continue
+        foreach iterm [$candidate getITerms] {
+            lassign [location [$iterm getInst]] ix iy
+            set d [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$d < $reach} {
+                set reach $d
+                set best $candidate
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "respin: no net of [$net getName]'s tree has a load to spare"
+    }
+    return $best
+}
+
 # --- saturating counts, one lane at a time
 set saturation_n {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -132,7 +194,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set nand2 [inst ${spare}_nand2a]
     for {set bit 0} {$bit < 16} {incr bit} {
         set net [find_net "$prefix.count_value\[$bit\]"]
-        wire [lindex $nand4 [expr {$bit / 4}]] [lindex {A B C D} [expr {$bit % 4}]] $net saturation
+        set gate [lindex $nand4 [expr {$bit / 4}]]
+        wire $gate [lindex {A B C D} [expr {$bit % 4}]] [tap $net $gate] saturation
     }
     set nor4_pins {A B C D}
     for {set quarter 0} {$quarter < 4} {incr quarter} {
@@ -151,7 +214,30 @@ for {set lane 0} {$lane < 4} {incr lane} {
         note "lane $lane: [$load getName]/$name from the tie-high to the increment"
     }
     set count3 [find_flop "^g_lane\\\[$lane\\\]\\.u_lane\\.count\\\[3\\\]\\\$"]
-    wire $nand2 A [output_net $count3 Q] sticky
+    # count[3] comes through a pair of spare inverters where its flop stands far from the group: its
+    # single-strength output would otherwise drive the long branch too (327 fF against 300, R16)
+    set valid [tap [output_net $count3 Q] $nand2]
+    if {[distance $count3 $nand2] > 150.0} {
+        set near ""
+        set best 1e9
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_\d+_\d+_inv$} [$inst getName]]} continue
+            if {[lsearch -exact [concat {*}[dict values $gates]] [$inst getName]] >= 0} continue
+            set reach [distance $inst $count3]
+            if {$reach < $best} {
+                set best $reach
+                set near $inst
+            }
+        }
+        set first_inv [new_net respin_lane${lane}_valid_n]
+        wire $near A $valid sticky
+        wire $near Y $first_inv sticky
+        set valid [new_net respin_lane${lane}_valid]
+        wire [inst ${spare}_invb] A $first_inv sticky
+        wire [inst ${spare}_invb] Y $valid sticky
+        note [format "lane %d: count\[3\] through %s (%.0f um from the flop) and %s_invb" $lane [$near getName] $best $spare]
+    }
+    wire $nand2 A $valid sticky
     wire $nand2 B $all_ones sticky
     set event [new_net respin_lane${lane}_saturation_n]
     wire $nand2 Y $event sticky
@@ -179,7 +265,7 @@ note [format "sticky flag from spare group %s, %.0f um from %s" $group [distance
 set flop [inst ${group}_flop]
 set window_flag [find_flop {^u_control_registers\.window_miss_flag}]
 foreach pin {RESET_B SCE} {
-    wire $flop $pin [[$window_flag findITerm $pin] getNet] sticky
+    wire $flop $pin [tap [[$window_flag findITerm $pin] getNet] $flop] sticky
 }
 
 # clock: the pix_clk leaf nearest to the flop that has a place left under the fanout limit of 8
@@ -313,8 +399,8 @@ foreach event $saturation_n pin {A B C D} {
 }
 wire $nand4 Y $any sticky
 set nand2 [inst ${group}_nand2]
-wire $nand2 A [find_net u_control_registers.status_write] sticky
-wire $nand2 B [output_net [find_flop {^u_register_bridge\.wdata_hold\[10\]}] Q] sticky
+wire $nand2 A [tap [find_net u_control_registers.status_write] $nand2] sticky
+wire $nand2 B [tap [output_net [find_flop {^u_register_bridge\.wdata_hold\[10\]}] Q] $nand2] sticky
 set clear_n [new_net respin_clear_n]
 wire $nand2 Y $clear_n sticky
 set inv [inst ${group}_inv]
