@@ -236,8 +236,8 @@ table:
 
 The class of an output pixel is the entry of its lane's table at the pixel's joint bin. While counting is enabled
 for the frame, every output pixel of the frame adds 1 to its lane's count at its joint bin, wrapping from 0xFFFF
-to 0. Counts of every pixel are exact, whatever the order of hits, including back-to-back hits on one bin or on the
-two bins of one word.
+to 0 (the respin saturates instead, see "Respin revision"). Counts of every pixel are exact, whatever the order of
+hits, including back-to-back hits on one bin or on the two bins of one word.
 
 The table builder
 ~~~~~~~~~~~~~~~~~
@@ -315,7 +315,7 @@ coefficients and the floors are in the pixel clock domain and return to their re
      - 0
      - [0] ``ACCUMULATING``; [1] ``PENDING``; [2] ``BUILD_BUSY``; [3] ``FRAME_ACTIVE`` (an output frame is in
        progress); [8] ``WINDOW_MISS`` (W1C); [9] ``BUILD_OVERLAP`` (W1C); [10] reserved for a saturation flag,
-       reads 0
+       reads 0 (``SATURATION`` in the respin)
    * - 0x0010
      - ``A_WIDTH``
      - RW
@@ -446,6 +446,46 @@ Test
 ``test_mode`` = 1 forces every clock gate on and bypasses both reset synchronizers. Scan chains are inserted in
 the layout: 15 chains on ``pix_clk`` and 1 on ``fab_clk``, fed by ``scan_in`` and ending at ``scan_out`` gated by
 ``scan_en``. In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Respin revision
+---------------
+
+The next stepping of the block, the respin, is a metal-only change of the base revision. It differs from the base
+in the two points below and is the same in every other respect, at the ports and in the registers.
+
+Histogram counts saturate at 0xFFFF. A counted pixel whose count is below 0xFFFF adds 1 to it, as in the base. A
+counted pixel whose count is already 0xFFFF leaves it at 0xFFFF and sets ``STATUS.SATURATION``. The pixel that
+brings a count to 0xFFFF does not set the bit. This holds for every order of hits, including back-to-back hits on
+one bin or on the two bins of one word, and for a count that a ``HIST`` write has set. A pixel of a frame that is
+not counted never sets the bit.
+
+``STATUS.SATURATION`` (bit 10) is a sticky bit, set by a saturated count in any lane. It is cleared by writing 1
+to bit 10 and by a pixel-domain reset, like the other sticky bits. A fabric-domain reset alone leaves it as it is.
+When a write of 1 to bit 10 and a saturated count meet in the same ``pix_clk`` cycle, the bit stays set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Base
+     - Respin
+   * - ``STATUS``
+     - [10]
+     - reserved, reads 0, writes ignored
+     - ``SATURATION``, W1C, reset 0
+   * - ``HIST[i][w]``
+     - [15:0], [31:16]
+     - counts wrap from 0xFFFF to 0
+     - counts stay at 0xFFFF
+   * - ``ID``
+     - [31:0]
+     - 0x46450401
+     - 0x46450401, unchanged
+
+The ``ID`` register reads the same in both revisions. The respin is built from spare cells, within 30 gates for
+each of its two changes, and there is no spare budget for a new revision field. Software cannot tell the
+revisions apart from ``ID``.
 
 Figures that verification uses
 -------------------------------
