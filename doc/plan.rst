@@ -719,6 +719,12 @@ lane's increment from an all-ones detect of the operand (about six gates a lane)
 the nearest spare group, on an existing clock leaf and scan chain. The change is a script on the routed database,
 proved equivalent to the changed RTL and signed off again with the same limits.
 
+The changed RTL is kept as patches in ``eco/``, so that the frozen sources still build the base. ``make
+respin-src`` applies them to a copy, together with the patches of the reference model, the testbench and the
+design description, and ``make respin-synth`` synthesizes the copy as the reference of the equivalence proof. The
+changed RTL has no use for the two tie modules, so they leave the respin's file list. The respin's registers are
+specified in the interface specification, section "Respin revision".
+
 Sizing
 ------
 

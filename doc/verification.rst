@@ -305,6 +305,65 @@ the stimulus that the specification allows, for the reason given.
    ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
    valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
 
+Respin revision
+---------------
+
+The respin's RTL and every test change are patches in ``eco/``, which ``make respin-src`` applies to a copy of
+``rtl/``, ``model/``, ``tb/`` and ``design.json`` in ``build/respin/src``. The base sources stay as they are, and
+the base runs above are unchanged. ``signoff/fusion_engine_respin.toml`` points the sign-off command at the
+patched copy's design description.
+
+The reference model takes the revision as an argument of its constructor: 0 for the base and 1 for the respin.
+At revision 1 a counted pixel on a count of 0xFFFF leaves the count as it is and sets the model's
+``SATURATION``, and ``STATUS`` bit 10 is a defined bit. The patched testbench builds its models at revision 1 and
+tracks ``STATUS.SATURATION`` as it does the other sticky bits. The bit may change from 16 cycles before to 4
+cycles after the output of a pixel that hits a saturated count, and every ``STATUS`` read checks it outside those
+windows. The ``histogram`` run, which sets counts near 0xFFFF before it counts, checks saturating counts in place
+of wrapping ones.
+
+The sign-off command takes at most twelve runs. The patched run list therefore drops ``test=b_early,seed=12``,
+whose test now runs at the end of ``test=b_late,seed=6``, and gives its place to the saturation run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Specification section
+   * - ``test=saturation,seed=12``
+     - in every lane, bins set to 0xFFFE over ``HIST`` and hit 1, 2, 3 and 4 cycles apart, with the other bin of
+       the word counted in between; a count reaching 0xFFFF without setting ``SATURATION``; one hit on each of 16
+       counts with one zero bit at each place; ``SATURATION`` kept by writes of 0, 0x300 and 0xFFFFFBFF and
+       cleared by 0x400; an uncounted frame over saturated bins with all ones on the histogram's read port; each
+       lane saturating alone; a fabric reset alone in mid-frame, with a ``STATUS`` read in the first cycle after it
+       that must return the bit set; a pixel reset alone in a frame that saturates in every cycle, with ``STATUS``
+       reads in reset and from the first cycle after release that must return 0 when they get OKAY; counting and
+       saturating again after that reset
+     - Respin revision; Registers; Resets
+   * - ``test=b_late,seed=6``
+     - as in the base, followed by the test of ``test=b_early,seed=12``
+     - The lead of channel B; Vertical filter; Registers
+
+A write of 1 to ``STATUS[10]`` in the same pixel cycle as a saturated count is not checked, because a transfer
+can't be aimed at one pixel cycle from the ports.
+
+The figures below are from the sign-off command's bench, coverage and mutant checks on the patched copy, and from
+``make respin-synth``. The mutants left alive are three of the base's, listed under "Surviving mutants".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Respin
+   * - Bench
+     - 12 of 12 runs pass; the saturation run simulates 576 us in 0.7 s
+   * - Coverage
+     - 99.8% of lines (997 of 999), 98.9% of branches (355 of 359)
+   * - Mutants
+     - 28 of 30 caught over all modules, 19 of 20 in control logic
+   * - Synthesis
+     - 81,540 cells and 13,763 registers, against 81,471 and 13,762 for the base; ``saturation_flag`` kept by name
+
 Not checked
 -----------
 
