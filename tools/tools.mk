@@ -60,3 +60,38 @@ define equivalence
 	"budget_wall_s: $(EQCHECK_WALL_S)" > $(1)/job.yaml
 	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1
 endef
+
+# equivalence of a mutated copy of the RTL with the RTL, at the ports of one module: $(1) work
+# folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) job lines for the
+# resets and held inputs, $(5) exit code that the check must give (0 proved, 1 refuted). The RTL is
+# the reference in word cells and the mutant is read into one-bit cells without mapping.
+MUTANT_THREADS ?= 4
+MUTANT_WALL_S ?= 900
+KIT_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+define mutant_equivalence
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(KIT_LIB_FILES)) -o $(1)/in/golden.v $(RTL_FILES) > $(1)/golden.log 2>&1
+	cd $(1)/mutant && MUTANT_TOP=$(2) MUTANT_OUT=../in/mutant.gates.v MUTANT_THREADS=$(MUTANT_THREADS) RTL_FILES="$(RTL_FILES)" \
+	$(GATESYN) $(CURDIR)/tools/mutant.tcl > ../mutant.log 2>&1
+	printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/golden.v', 'in/golden.v.boxes']" \
+	"  - ['in/mutant.gates.v', 'in/golden.v.boxes']" \
+	"verilog_design1_top: '$(2)'" \
+	"verilog_design2_top: '$(2)'" \
+	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach file,$(KIT_LIB_FILES),'$(file)'))]" \
+	"mode: reset" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"fine_cells: both" \
+	"clock: [$(subst $(eval) ,$(comma) ,$(3))]" \
+	$(4) \
+	"reset_cycles: 3" \
+	"report_json: 'report.json'" \
+	"log_file: 'eqcheck.log'" \
+	"threads: $(MUTANT_THREADS)" \
+	"budget_wall_s: $(MUTANT_WALL_S)" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	echo "exit code $$status, expected $(5)" > result.txt; cat result.txt; test $$status -eq $(5); }
+endef
+comma := ,
