@@ -195,3 +195,5 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 
 clean:
 	rm -rf $(BUILD)/*
+
+include tests/mutants.mk
