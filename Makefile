@@ -196,4 +196,5 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 clean:
 	rm -rf $(BUILD)/*
 
+include tests/review.mk
 include tests/mutants.mk

@@ -69,3 +69,49 @@ scheme = "qualified"
 from = ["u_control_registers.reg_rdata", "u_control_registers.reg_error"]
 to = ["u_register_bridge.ahb_hrdata", "u_register_bridge.state"]
 reason = "held from before the acknowledge rises until the request falls, and taken by the fabric side only while the synchronized acknowledge is high"
+
+
+# planted faults, one for each high-severity and reset case of the design review
+[[fault]]
+name = "window_without_live_line"
+patch = "tests/cases/window_without_live_line.patch"
+fails = "bench:run/test=ratio2,seed=4"
+
+[[fault]]
+name = "forwarding_by_bin"
+patch = "tests/cases/forwarding_by_bin.patch"
+fails = "bench:run/test=histogram,seed=7"
+
+[[fault]]
+name = "withdraw_with_okay"
+patch = "tests/cases/withdraw_with_okay.patch"
+fails = "bench:run/test=pix_reset,seed=10"
+
+[[fault]]
+name = "async_address_reset"
+patch = "tests/cases/async_address_reset.patch"
+fails = "bench:run/test=pix_reset,seed=10"
+
+[[fault]]
+name = "frame_tag_ignored"
+patch = "tests/cases/frame_tag_ignored.patch"
+fails = "bench:run/test=ratio2,seed=4"
+
+[[fault]]
+name = "fabric_reset_okay"
+patch = "tests/cases/fabric_reset_okay.patch"
+fails = "bench:run/test=fab_reset,seed=11"
+
+# the crossings check passes without the two extra stages, so the own structure check catches this one
+[[fault]]
+name = "pixel_status_unstaged"
+patch = "tests/cases/pixel_status_unstaged.patch"
+build = "make synth SYNTH_THREADS=4"
+command = "make status-stages"
+says = "FAIL u_register_bridge.u_sync_pix_reset.q"
+
+[[fault]]
+name = "reset_assertion_unsynchronized"
+patch = "tests/cases/reset_assertion_unsynchronized.patch"
+build = "make fault-def FAULT=1 SYNTH_THREADS=4"
+fails = "crossings:reset/pix_rst_n"
