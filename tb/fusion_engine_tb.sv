@@ -1205,6 +1205,49 @@ module fusion_engine_tb;
     expect_sticky(0, 0);
   endtask
 
+  // The last B line of a frame comes in the period in which the next frame's a_vsync rises. That period
+  // belongs to the next frame, so the line's words are timed by the next frame's a_de offset.
+  task automatic test_own_line(int first, int second);
+    frame_data frames[$];
+    int offsets[];
+    int frame_index;
+    int last_line;
+    program_coefficients(8, 0);
+    init_memories();
+    random_tables(32);
+    configure(16, 10, 'hAAAA, 'hAAAA, 'h4000, 'h2000, 0, 0, 48, first);
+    for (int f = 0; f < 2; f++)
+      frames.push_back(new_frame(2));
+    frames[1].first_line_mode = 2;
+    run_frames(frames, 4, 4);
+
+    offsets = '{first, second};
+    frame_index = -1;
+    last_line = -1;
+    foreach (pending_periods[i]) begin
+      line_period period;
+      period = pending_periods[i];
+      if (period.vsync && (i == 0 || !pending_periods[i - 1].vsync) && frame_index < 1)
+        frame_index++;
+      period.de_offset = offsets[(frame_index < 0) ? 0 : frame_index];
+      if (period.length < period.de_offset + model.a_width + 40)
+        period.length = period.de_offset + model.a_width + 40;
+      if (period.b_line >= 0) begin
+        if (period.length < period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6)
+          period.length = period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6;
+        schedule_words(period, model.b_width, model.step_x, random, 4);
+        if (period.b_frame == frames[0] && period.b_line == model.b_height - 1 && frame_index == 1)
+          last_line = i;
+      end
+    end
+    if (last_line < 0)
+      fail($sformatf("bench: the last B line of frame %0d is not in a period of frame %0d", frames[0].id,
+                     frames[1].id));
+    wait_output_done(frames[1]);
+    wait_idle();
+    expect_sticky(0, 0);
+  endtask
+
   // a_de offset of each planned frame, with the words of every B line moved to its own frame's offset; returns
   // the number of B lines that arrive in the output period of a row of another frame
   function automatic int frame_offsets(frame_data frames[$], int offsets[]);
@@ -2113,6 +2156,8 @@ module fusion_engine_tb;
       "ratio12": test_ratio('hD555, 3, 0, 0);
       "b_late": test_late();
       "b_early": test_early();
+      "own_line_late": test_own_line(6, 15);
+      "own_line_early": test_own_line(15, 6);
       "histogram": test_histogram();
       "build": test_build();
       "ahb": test_ahb();
