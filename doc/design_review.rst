@@ -2,12 +2,14 @@ Design review
 =============
 
 *Design plan of the image fusion engine* was reviewed against the statement of work before design work began, by
-working concrete cases through it and recomputing its budgets. Findings 1 to 9 come from that review, and cases
-10 to 15 from a second review of the plan. Where the fix lies in *Interface of the image fusion engine* (the
-interface specification), the section is named. Runs are the testbench's runs, selected by ``+test=NAME``. The
-review found no fault in the memory capacities, the A delay's bandwidth, the B ring at r = 1, the depth of the
-histogram loop, binning and the address splits, the builder's sums and cycle count, the horizontal window, the
-port budgets and pin counts, the spare grid, the scan shift time or the respin's gate counts.
+working concrete cases through it and recomputing its budgets. Findings 1 to 9 come from that review, and cases 10
+to 15 from a second review of the plan. Where the fix lies in *Interface of the image fusion engine* (the interface
+specification), the section is named. Runs are the testbench's runs, selected by ``+test=NAME``. A fault is a patch
+in ``tests/cases`` that breaks the fix, and the sign-off faults check plants it in a copy of the project and
+requires the named test to fail there. The review found no failing case in the memory capacities, the A delay's
+bandwidth, the B ring at r = 1, the depth of the histogram loop, binning and the address splits, the builder's sums
+and cycle count, the horizontal window, the port budgets and pin counts, the spare grid, the scan shift time or the
+respin's gate counts.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
        edges. The fix is in the interface specification, sections "The lead of channel B", "B's position on A's
        grid" and "Vertical filter". More line buffers were not taken, because the 14 macros are fixed and the lead
        makes the window exact at every ratio.
-     - ratio1, ratio15 and ratio2 with offsets 0 and 0.75, bit-exact; b_late sets ``WINDOW_MISS``
+     - ratio1, ratio15 and ratio2 with offsets 0 and 0.75, bit-exact; b_late sets ``WINDOW_MISS``; fault
+       ``window_without_live_line`` fails ratio2
    * - 2
      - Forwarding compared bins, but the two-port macro collides on words. Bins 656 and 657 share word 328, the
        update of 656 writes it in the cycle in which 657 reads it, and the count of 657 is undefined. The kit's
@@ -36,7 +39,7 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - Forwarding on 9-bit word addresses with whole words in flight, then the addressed count is incremented. The
        SRAM wrapper asserts that no word is read and written in one cycle.
      - histogram (the two bins of one word hit 1, 2 and 3 cycles apart and back to back); the wrapper's assertion
-       in every run
+       in every run; fault ``forwarding_by_bin`` fails histogram
    * - 3
      - A lane clock gate enabled by pixel valid freezes the updates and class lookups in flight at the end of each
        line. The last pixels' classes miss their slots, the build sums come out up to three short, and the frozen
@@ -63,7 +66,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - A pixel-reset status makes the bridge withdraw the request and answer ERROR, and the pixel side takes a
        request only after it has seen the request line low. The fix is in the interface specification, section
        "Resets".
-     - pix_reset (during a read and a write, then an access in the first cycle after release); fab_reset
+     - pix_reset (during a read and a write, then an access in the first cycle after release); fab_reset; fault
+       ``withdraw_with_okay`` fails pix_reset
    * - 6
      - An asynchronous reset asserted just before a histogram write clears the address register inside the macro's
        address window while the write enable is still inside its own, so a count lands in word 0 of a memory that
@@ -71,7 +75,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - medium
      - No macro input comes from a register with an asynchronous reset, and the enables are cleared at a clock
        edge.
-     - pix_reset (reset in the cycle of a histogram write, histograms read back); the structure in the netlist
+     - pix_reset (reset in the cycle of a histogram write, histograms read back); the structure in the netlist;
+       fault ``async_address_reset`` fails pix_reset
    * - 7
      - The crossing was bounded with ``set_max_delay -datapath_only``, which the timer does not accept, so the
        functional SDC would not load.
@@ -100,7 +105,8 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - Already settled. Every held B line carries its frame, and a row uses only lines of its own frame
        (interface specification, sections "Vertical filter" and "The lead of channel B").
      - ratio2 (two 1000-row frames over 500 B lines with two blanking periods, the next frame's line 0 in the
-       output period of row 998, rows 998 and 999 bit-exact)
+       output period of row 998, rows 998 and 999 bit-exact); fault ``frame_tag_ignored`` fails ratio2, first in
+       row 1 of the first 1000-row frame
    * - 11
      - At r = 1.2 the step 1/r is rounded to 16 fraction bits, and a front end that schedules B from the exact
        ratio breaks the window.
@@ -119,16 +125,18 @@ port budgets and pin counts, the spare grid, the scan shift time or the respin's
      - medium
      - While the fabric domain is in reset, ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 1, then both are 1 for one
        cycle, and the slave is then idle. The fix is in the interface specification, section "Resets".
-     - fab_reset
+     - fab_reset; fault ``fabric_reset_okay`` fails fab_reset
    * - 14
      - The pixel-reset status changes asynchronously at the inputs of the AHB state machine.
      - medium
      - The asynchronously set flop pair is followed by two more ``fab_clk`` flops that the pixel reset does not
        touch, and only their output drives the bridge.
-     - sign-off's crossings check (passing from run R08); pix_reset
+     - ``make status-stages`` on the synthesized netlist; pix_reset; fault ``pixel_status_unstaged`` fails
+       ``make status-stages``, while the sign-off's crossings check and the bench pass with it
    * - 15
      - A pixel reset can still write a wrong word into a memory through skew in the reset tree.
      - medium
      - Reset assertion is synchronized too for every register that feeds a macro's address, data or enable pins,
        and is applied there as a synchronous reset (``sync_rst_n`` of ``reset_sync``).
-     - pix_reset (reset in the cycle of a histogram write); the structure in the netlist
+     - pix_reset (reset in the cycle of a histogram write); the sign-off's crossings check; fault
+       ``reset_assertion_unsynchronized`` fails the crossings check, while the bench passes with it

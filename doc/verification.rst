@@ -180,6 +180,8 @@ Where the specification leaves a choice, the testbench takes the reading below a
 - In a period without an A row, the ``a_de`` offset that times a B line's words is that of the A frame that the
   period belongs to. The runs that change the offset between frames put the next frame's line 0 into the period
   in which its ``a_vsync`` rises, where the offset of that frame applies while a row of the frame before is output.
+  The runs ``own_line_late`` and ``own_line_early`` put the last line of a frame into that period instead, where
+  this reading and the RTL differ (see "Open items").
 - The slave follows AHB-Lite on a shared bus: it takes an address phase only while ``ahb_hready`` is 1, and ignores
   one with ``ahb_hsel`` 0.
 
@@ -271,39 +273,158 @@ fail on the fault alone. The figures are from run R05, whose routed netlist has 
      - ``out_de``, ``ahb_hreadyout`` and ``ahb_hresp`` unknown at the assertion
      - 5 s
 
-Surviving mutants
------------------
+Mutants
+-------
 
-The mutant run of the sign-off command leaves the mutants below alive. Each one is equivalent at the ports under
-the stimulus that the specification allows, for the reason given.
+The mutant check of the sign-off command (its default draw of 30 mutants over all modules and 20 in control logic)
+leaves four mutants alive. Each one was given to the equivalence checker as a patch on a copy of the RTL
+(``tests/cases/mutant_NUMBER.patch``), and the copy was compared with the RTL, both starting from three cycles of
+the resets, with ``scan_en`` and ``test_mode`` held at 0 at the top. ``make mutant-proofs`` repeats the proof that
+succeeded, and ``make mutant-proofs-selftest`` gives the checker a mutation that the input stage shows at its ports
+(``b_word_valid`` without its ``b_taken`` mask), which must be refuted. The other comparisons are make targets of
+their own (``build/mutants/mutant_NUMBER/result.txt``), run by hand, because none of them can pass.
 
-``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
-   ``tap_source`` then follows the live or the held window in every cycle instead of being taken 5 cycles after the
-   slot, while ``live_row``, ``zero_row`` and ``window_miss`` are still taken at that point. Both windows are
-   settled 4 cycles after the slot, and the first tap samples that the filter uses are routed 6 cycles after it,
-   so the two agree unless a B line begins after the choice and before the row's reads end. With the word timing
-   of the specification that happens only to a line of the next frame whose ``a_de`` offset is later than the
-   row's (the end of ``b_late``). Such a line replaces a line that the row does not use, so the live window gives
-   every tap the same source as the held one.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
 
-``~write`` stuck at 1 at ``A_REN`` of a decision table macro (``sram_256x16``)
+   * - Mutant
+     - Change
+     - Compared at
+     - Result of the equivalence checker
+   * - 105
+     - ``b_de_stage`` never reset (``input_stage``)
+     - ports of ``input_stage``
+     - proved equivalent in under a second; the self-test mutation is refuted at ``b_word_valid``
+   * - 108
+     - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
+     - ports of ``fusion_engine``
+     - refuted at ``A_ADDR[1]`` of the lane 0 decision table macro after 126 cycles, in 222 s; the trace was not
+       followed to the output ports
+   * - 12
+     - ``~write`` stuck at 1 at ``A_REN`` of the lane 1 decision table (``sram_256x16``); the patch changes every
+       lane
+     - ports of ``fusion_engine``
+     - refuted at ``A_REN`` of the decision table macros in the first cycle, in 53 s
+   * - 2
+     - ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
+     - ports of ``fusion_engine``
+     - no answer within the budget of 900 s
+
+Mutant 105 is therefore no longer a survivor. The checker compares the pins of the macros in every cycle, as
+outputs of the design, so the refutations of 12 and 108 are at macro pins and not at ports, and a mutant that
+changes a macro pin only while the macro's output is unused can't be proved equal at the top. The other three
+mutants stay alive and are listed in ``tb/pending``. The reasons below hold them equivalent at the ports under
+the stimulus that the specification allows, so no run that keeps to that stimulus can tell them from the RTL.
+
+``b_de_stage`` never reset
+   Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
+   clock edge of the reset. Before that edge ``b_word_valid`` is still 0, because ``b_taken`` is reset
+   asynchronously and masks the flop. The proof covers any input sequence and any later reset.
+
+``u_filter_gate.enable`` stuck at 1
+   The enable is the OR of the seven stage flags, one for each register stage from the tap select to ``lane_b``, so
+   every group that enters the filter is clocked through to ``lane_b`` with the gate as designed. With the gate
+   always open the pipeline also runs between rows and recomputes the last group, but those values reach
+   ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
+   valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
+
+``~write`` stuck at 1 at ``A_REN``
    A write then also drives the written word onto the macro's output instead of leaving the last read word there.
    The lane uses the macro output only two cycles after a read of its own, for the class of a pixel and for an AHB
    read, and a write in the cycle after a read reaches the capture register one cycle too late to matter. A read
    and a write never fall in the same cycle, because builds and ``TABLE`` transfers take place only while no output
    frame is in progress and an accepted transfer meets no builder access.
 
-``b_de_stage`` never reset (``input_stage``)
-   Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
-   clock edge of the reset. Before that edge ``b_word_valid`` is still 0, because ``b_taken`` is reset
-   asynchronously and masks the flop.
+``slot_delay[4]`` stuck at 1 as the enable of ``tap_source``
+   ``tap_source`` then follows the live or the held window in every cycle instead of being taken 5 cycles after the
+   slot, while ``live_row``, ``zero_row`` and ``window_miss`` are still taken at that point. Both windows are
+   settled 4 cycles after the slot, and the first tap samples that the filter uses are routed 6 cycles after it,
+   so the two agree unless a B line begins after the choice and before the row's reads end. With the word timing
+   of the specification that happens only to a line whose words are timed by a later ``a_de`` offset than the
+   row's. If the line belongs to the next frame (the end of ``b_late``), it replaces a line that the row does not
+   use, and the live window gives every tap the same source as the held one. The two windows differ only in the
+   replaced line, so a difference needs a row that takes the replaced line as its nearest line, which the
+   specification excludes for lines of the next frame. A line of the row's own frame that begins that late is
+   missed by the RTL itself (``own_line_late`` under "Open items").
 
-``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
-   The enable is the OR of the seven stage flags, one for each register stage from the tap select to ``lane_b``, so
-   every group that enters the filter is clocked through to ``lane_b`` with the gate as designed. With the gate
-   always open the pipeline also runs between rows and recomputes the last group, but those values reach
-   ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
-   valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
+Planted faults
+--------------
+
+Each high-severity case and each reset case of the design review has a planted fault in the sign-off
+configuration: a patch in ``tests/cases`` that breaks the fix of that case, and the check that must fail on it.
+The faults check of the sign-off command plants each patch in a copy of the project and passes when the check
+fails there and passes on the project as it is. The table gives the outcome of that check on this revision (8 of 8
+caught, 232 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 38 30
+
+   * - Fault
+     - Case
+     - Change
+     - Caught by
+   * - ``window_without_live_line``
+     - 1
+     - the B line store never takes the live window, so every window is one line short
+     - ``ratio2`` (``WINDOW_MISS`` read as 1), and every run but ``histogram``
+   * - ``forwarding_by_bin``
+     - 2
+     - the histogram loop forwards on bins instead of words
+     - ``histogram`` (``HIST[0][328]`` read back wrong), and eight other runs
+   * - ``withdraw_with_okay``
+     - 5
+     - a request withdrawn at a pixel reset ends with OKAY
+     - ``pix_reset`` (the read waiting at the reset gets OKAY)
+   * - ``async_address_reset``
+     - 6
+     - the bin register behind the histogram write address takes the asynchronous pixel reset
+     - ``pix_reset`` (bin 0 of the histograms read back wrong after the reset)
+   * - ``frame_tag_ignored``
+     - 10
+     - every held B line counts in the window whatever its frame
+     - ``ratio2``, also ``ratio1``, ``ratio12`` and ``b_late``
+   * - ``fabric_reset_okay``
+     - 13
+     - the fabric reset leaves the slave idle with OKAY
+     - ``fab_reset`` (the AHB checker, in every run)
+   * - ``pixel_status_unstaged``
+     - 14
+     - the pixel-reset status drives the bridge without its two extra ``fab_clk`` stages
+     - ``make status-stages`` on the synthesized netlist
+   * - ``reset_assertion_unsynchronized``
+     - 15
+     - the synchronous reset in front of the macros follows the raw pixel reset at once
+     - the crossings check, item ``reset/pix_rst_n`` (the raw reset reaches logic)
+
+The bench passes with the faults of cases 14 and 15, because both are about timing that a simulation without
+delays can't show. The crossings check also passes with the fault of case 14, in every item of the functional mode.
+``make status-stages`` (``tests/netlist/status_stages.py``)
+therefore follows the output of ``u_register_bridge.u_sync_pix_reset.q`` through buffers and inverters and
+requires that it drives the D pin of one ``fab_clk`` flop alone, whose output drives the D pin of a second one,
+and that no reset pin of either flop is reached by ``pix_rst_n`` or the pixel reset synchronizer. It reads the
+synthesized netlist, or the one that ``STATUS_NETLIST`` names.
+
+Faults in the crossings are judged without layout. Their build synthesizes the copy and writes an unplaced DEF of
+the netlist where the routed DEF would be (``make fault-def FAULT=1``). The clean side of that comparison is the
+crossings check on the project's own build, so the faults check needs ``build/flow/final/fusion_engine.def``,
+routed or made the same way. On the unplaced DEF the crossings check fails its item ``unlisted/shift`` on the
+clean design too, because the reset crossing is listed for the functional mode alone, and the fault is held to
+the item ``reset/pix_rst_n``.
+
+Open items
+----------
+
+``own_line_late`` and ``own_line_early`` are runs of the bench that are not in ``design.json``, because both fail
+on the RTL. In each, the last B line of a frame comes in the period in which the next frame's ``a_vsync`` rises.
+Following the reading above, that period belongs to the next frame, and the line's words are timed by the next
+frame's ``a_de`` offset, which is 15 against 6 cycles in ``own_line_late`` and 6 against 15 in
+``own_line_early``. In ``own_line_late`` the line begins after the window of the last row is chosen, so the row
+misses it and sets ``WINDOW_MISS``. In ``own_line_early`` the line begins before the row's slot and is read from
+its buffer while it is still being written, so some resampled values are wrong. Both runs pass when the line's
+words are timed by the offset of its own frame, which is what the RTL expects. The specification must say which
+offset times such a line. Both runs are listed in ``tb/pending``.
 
 Not checked
 -----------
