@@ -355,7 +355,7 @@ Each high-severity case and each reset case of the design review has a planted f
 configuration: a patch in ``tests/cases`` that breaks the fix of that case, and the check that must fail on it.
 The faults check of the sign-off command plants each patch in a copy of the project and passes when the check
 fails there and passes on the project as it is. The table gives the outcome of that check on this revision (8 of 8
-caught, 232 s).
+caught, 204 s).
 
 .. list-table::
    :header-rows: 1
