@@ -62,13 +62,19 @@ define equivalence
 endef
 
 # equivalence of a mutated copy of the RTL with the RTL, at the ports of one module: $(1) work
-# folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) job lines for the
-# resets and held inputs, $(5) exit code that the check must give (0 proved, 1 refuted). The RTL is
-# the reference in word cells and the mutant is read into one-bit cells without mapping.
+# folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) resets, held low for
+# three cycles at the start, $(5) inputs held at 0, $(6) exit code that the check must give (0 proved,
+# 1 refuted), which alone writes result.txt. The RTL is the reference in word cells and the mutant
+# is read into one-bit cells without mapping. Several clocks turn the control rule off, as in the
+# equivalence above.
 MUTANT_THREADS ?= 4
 MUTANT_WALL_S ?= 900
 KIT_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+comma := ,
+yaml_list = $(subst $(eval) ,$(comma) ,$(strip $(1)))
+yaml_zeros = $(subst ?, ,$(subst $(eval) ,$(comma) ,$(foreach name,$(1),$(name):?0)))
+
 define mutant_equivalence
 	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(KIT_LIB_FILES)) -o $(1)/in/golden.v $(RTL_FILES) > $(1)/golden.log 2>&1
 	cd $(1)/mutant && MUTANT_TOP=$(2) MUTANT_OUT=../in/mutant.gates.v MUTANT_THREADS=$(MUTANT_THREADS) RTL_FILES="$(RTL_FILES)" \
@@ -79,19 +85,20 @@ define mutant_equivalence
 	"  - ['in/mutant.gates.v', 'in/golden.v.boxes']" \
 	"verilog_design1_top: '$(2)'" \
 	"verilog_design2_top: '$(2)'" \
-	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach file,$(KIT_LIB_FILES),'$(file)'))]" \
+	"liberty_files: [$(call yaml_list,$(foreach file,$(KIT_LIB_FILES),'$(file)'))]" \
 	"mode: reset" \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"fine_cells: both" \
-	"clock: [$(subst $(eval) ,$(comma) ,$(3))]" \
-	$(4) \
+	"clock: [$(call yaml_list,$(3))]" \
+	"reset: {$(call yaml_zeros,$(4))}" \
 	"reset_cycles: 3" \
+	$(if $(strip $(5)),"constants: {$(call yaml_zeros,$(5))}") \
+	$(if $(word 2,$(3)),"control_rule: off") \
 	"report_json: 'report.json'" \
 	"log_file: 'eqcheck.log'" \
 	"threads: $(MUTANT_THREADS)" \
 	"budget_wall_s: $(MUTANT_WALL_S)" > $(1)/job.yaml
 	cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	echo "exit code $$status, expected $(5)" > result.txt; cat result.txt; test $$status -eq $(5); }
+	echo "exit code $$status, expected $(6)" | tee verdict.txt; test $$status -eq $(6) && mv verdict.txt result.txt; }
 endef
-comma := ,
