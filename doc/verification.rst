@@ -282,7 +282,8 @@ leaves four mutants alive. Each one was given to the equivalence checker as a pa
 the resets, with ``scan_en`` and ``test_mode`` held at 0 at the top. ``make mutant-proofs`` repeats the proof that
 succeeded, and ``make mutant-proofs-selftest`` gives the checker a mutation that the input stage shows at its ports
 (``b_word_valid`` without its ``b_taken`` mask), which must be refuted. The other comparisons are make targets of
-their own (``build/mutants/mutant_NUMBER/result.txt``), run by hand, because none of them can pass.
+their own (``build/mutants/mutant_NUMBER/result.txt``), run by hand, and none of them passes. The checker's exit
+code stands in ``verdict.txt`` beside the target.
 
 .. list-table::
    :header-rows: 1
