@@ -312,11 +312,11 @@ code stands in ``verdict.txt`` beside the target.
      - ports of ``fusion_engine``
      - no answer within the budget of 900 s
 
-Mutant 105 is therefore no longer a survivor. The checker compares the pins of the macros in every cycle, as
-outputs of the design, so the refutations of 12 and 108 are at macro pins and not at ports, and a mutant that
-changes a macro pin only while the macro's output is unused can't be proved equal at the top. The other three
-mutants stay alive and are listed in ``tb/pending``. The reasons below hold them equivalent at the ports under
-the stimulus that the specification allows, so no run that keeps to that stimulus can tell them from the RTL.
+Mutant 105 is therefore no longer a survivor. The checker compares the pins of the macros in every cycle, as outputs
+of the design, so the refutations of 12 and 108 are at macro pins and not at ports, and a mutant that changes a
+macro pin only while the macro's output is unused can't be proved equal at the top. The other three mutants stay
+alive and are listed in ``tb/pending``. The reasons below hold them equivalent at the ports under the stimulus that
+the specification allows, so no run that keeps to that stimulus can tell them from the RTL.
 
 ``b_de_stage`` never reset
    Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
@@ -352,11 +352,11 @@ the stimulus that the specification allows, so no run that keeps to that stimulu
 Planted faults
 --------------
 
-Each high-severity case and each reset case of the design review has a planted fault in the sign-off
-configuration: a patch in ``tests/cases`` that breaks the fix of that case, and the check that must fail on it.
-The faults check of the sign-off command plants each patch in a copy of the project and passes when the check
-fails there and passes on the project as it is. The table gives the outcome of that check on this revision (8 of 8
-caught, 204 s).
+Each high-severity case and each reset case of the design review has a planted fault in the sign-off configuration.
+It is a patch in ``tests/cases`` that breaks the fix of that case, named with the check or test that must fail on
+it. The faults check of the sign-off command plants each patch in a copy of the project and passes when that check
+fails there and passes on the project as it is. The table gives the outcome of the faults check on this revision (8
+of 8 caught, 204 s).
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,7 @@ caught, 204 s).
    * - ``async_address_reset``
      - 6
      - the bin register behind the histogram write address takes the asynchronous pixel reset
-     - ``pix_reset`` (bin 0 of the histograms read back wrong after the reset)
+     - ``pix_reset`` (bins 0 and 1 of the histograms read back wrong after the reset)
    * - ``frame_tag_ignored``
      - 10
      - every held B line counts in the window whatever its frame
@@ -399,33 +399,32 @@ caught, 204 s).
      - the synchronous reset in front of the macros follows the raw pixel reset at once
      - the crossings check, item ``reset/pix_rst_n`` (the raw reset reaches logic)
 
-The bench passes with the faults of cases 14 and 15, because both are about timing that a simulation without
-delays can't show. The crossings check also passes with the fault of case 14, in every item of the functional mode.
-``make status-stages`` (``tests/netlist/status_stages.py``)
-therefore follows the output of ``u_register_bridge.u_sync_pix_reset.q`` through buffers and inverters and
-requires that it drives the D pin of one ``fab_clk`` flop alone, whose output drives the D pin of a second one,
-and that no reset pin of either flop is reached by ``pix_rst_n`` or the pixel reset synchronizer. It reads the
-synthesized netlist, or the one that ``STATUS_NETLIST`` names.
+The bench passes with the faults of cases 14 and 15, because both are about timing that a simulation without delays
+can't show. The crossings check also passes with the fault of case 14, in every item of the functional mode.
+``make status-stages`` (``tests/netlist/status_stages.py``) therefore follows the output of
+``u_register_bridge.u_sync_pix_reset.q`` through buffers and inverters and requires that it drives the D pin of one
+``fab_clk`` flop alone, whose output drives the D pin of a second one, and that no reset pin of either flop is
+reached by ``pix_rst_n`` or the pixel reset synchronizer. It reads the synthesized netlist, or the one that
+``STATUS_NETLIST`` names.
 
 Faults in the crossings are judged without layout. Their build synthesizes the copy and writes an unplaced DEF of
 the netlist where the routed DEF would be (``make fault-def FAULT=1``). The clean side of that comparison is the
-crossings check on the project's own build, so the faults check needs ``build/flow/final/fusion_engine.def``,
-routed or made the same way. On the unplaced DEF the crossings check fails its item ``unlisted/shift`` on the
-clean design too, because the reset crossing is listed for the functional mode alone, and the fault is held to
-the item ``reset/pix_rst_n``.
+crossings check on the project's own build, so the faults check needs ``build/flow/final/fusion_engine.def``, routed
+or made the same way. On the unplaced DEF, which has no scan chains, the crossings check fails its item
+``unlisted/shift`` on the clean design too, so the fault is held to the item ``reset/pix_rst_n``.
 
 Open items
 ----------
 
-``own_line_late`` and ``own_line_early`` are runs of the bench that are not in ``design.json``, because both fail
-on the RTL. In each, the last B line of a frame comes in the period in which the next frame's ``a_vsync`` rises.
+``own_line_late`` and ``own_line_early`` are runs of the bench that are not in ``design.json``, because both fail on
+the RTL. In each, the last B line of a frame comes in the period in which the next frame's ``a_vsync`` rises.
 Following the reading above, that period belongs to the next frame, and the line's words are timed by the next
-frame's ``a_de`` offset, which is 15 against 6 cycles in ``own_line_late`` and 6 against 15 in
-``own_line_early``. In ``own_line_late`` the line begins after the window of the last row is chosen, so the row
-misses it and sets ``WINDOW_MISS``. In ``own_line_early`` the line begins before the row's slot and is read from
-its buffer while it is still being written, so some resampled values are wrong. Both runs pass when the line's
-words are timed by the offset of its own frame, which is what the RTL expects. The specification must say which
-offset times such a line. Both runs are listed in ``tb/pending``.
+frame's ``a_de`` offset, which is 15 against 6 cycles in ``own_line_late`` and 6 against 15 in ``own_line_early``.
+In ``own_line_late`` the line begins after the window of the last row is chosen, so the row misses it and sets
+``WINDOW_MISS``. In ``own_line_early`` the line begins before the row's slot and is read from its buffer while it is
+still being written, so some resampled values are wrong. Both runs pass when the line's words are timed by the
+offset of its own frame, which is what the RTL expects. The specification must say which offset times such a line.
+Both runs are listed in ``tb/pending``.
 
 Not checked
 -----------
