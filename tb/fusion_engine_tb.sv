@@ -1211,7 +1211,7 @@ module fusion_engine_tb;
     frame_data frames[$];
     int offsets[];
     int frame_index;
-    int last_line;
+    int last_line_period;
     program_coefficients(8, 0);
     init_memories();
     random_tables(32);
@@ -1223,7 +1223,7 @@ module fusion_engine_tb;
 
     offsets = '{first, second};
     frame_index = -1;
-    last_line = -1;
+    last_line_period = -1;
     foreach (pending_periods[i]) begin
       line_period period;
       period = pending_periods[i];
@@ -1237,10 +1237,10 @@ module fusion_engine_tb;
           period.length = period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6;
         schedule_words(period, model.b_width, model.step_x, random, 4);
         if (period.b_frame == frames[0] && period.b_line == model.b_height - 1 && frame_index == 1)
-          last_line = i;
+          last_line_period = i;
       end
     end
-    if (last_line < 0)
+    if (last_line_period < 0)
       fail($sformatf("bench: the last B line of frame %0d is not in a period of frame %0d", frames[0].id,
                      frames[1].id));
     wait_output_done(frames[1]);
