@@ -249,3 +249,6 @@ antenna-strict-selftest: $(ANTENNA_DIR)/strict.lyrdb
 	if $(PYTHON_EXE) scripts/count_markers.py $(ANTENNA_DIR)/marked.lyrdb > $(ANTENNA_DIR)/marked.txt; then \
 		echo "the marker count passed a report with a marker"; exit 1; fi
 	grep -q "^Ant.b_Metal3 *1" $(ANTENNA_DIR)/marked.txt
+
+include tests/review.mk
+include tests/mutants.mk
