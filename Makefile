@@ -125,7 +125,7 @@ $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def &: $(RESULTS)/5_route.odb 
 $(FLOW_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1
 
-# the sign-off command on both revisions, the base with the release bars, then the project's own
+# the sign-off command on both revisions, then the project's own
 # checks of what it does not measure: on the base, then the respin's scan flush, reset simulation,
 # equivalence and the layer XOR against the base
 OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest
@@ -133,10 +133,15 @@ RESPIN_CHECKS := respin-scan-flush respin-reset-x respin-equivalence xor xor-sel
 
 signoff: final respin respin-synth $(FLOW_DIR)/routed_func.txt
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	signoff run signoff/$(DESIGN)_respin.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_respin || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(RESPIN_CHECKS) || status=1; \
 	exit $$status
+
+# the release bars on the base: every check, and nothing open in tb/pending
+.PHONY: release
+release: final
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out $(BUILD)/signoff/release
 
 # The gate for CI: the routed design at full size, held to the router's markers, the
 # constraints, the macros, the supplies and the wiring. Slack is judged by signoff-slack.
