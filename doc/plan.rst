@@ -532,6 +532,21 @@ still 1.6% if the clock tree and repair add a fifth, above the 1.5% minimum, whi
 groups. Inputs are tied through tie cells, and so is each flop's
 clock pin.
 
+Two kinds of group serve the respin alone (section "Respin provisions"). Beside each lane's count increment
+stands a detect group: five NAND4, two NOR4 and two inverters of double strength, and two NAND2 of double
+strength, at the centroid of the drivers of the lane's ``count_value`` and of the adder's carry-in pins. One more
+group, ``spare_sticky_*`` (a scan flop with reset, NAND4, NAND2, inverter, NOR2 and MUX2), stands at the middle of
+the four detect groups, or at the nearest place free of macros. Neither counts towards the grid's share.
+
+Lane regions
+~~~~~~~~~~~~
+
+Each pair of lanes keeps its logic in a band across the middle of its own channel (lanes 0 and 1 in channel 01,
+lanes 2 and 3 in channel 23), sized for the lanes' cells at half density. Left free, the placer drew all four
+lanes' logic into channel 01, up to 900 um from the histograms of lanes 2 and 3 (run R14). Nets that one driver
+spreads more than 300 um over two lanes or more get a buffer beside each lane's loads, fed from a stronger buffer
+beside the driver.
+
 Power grid
 ----------
 
@@ -719,10 +734,20 @@ sticky saturation bit in ``STATUS[10]``. Both changes are made from spare cells 
 The front-end layers through Contact stay identical, no cell moves, and no clock buffer is added or resized.
 
 The base RTL prepares both. Each lane adds a named 1-bit increment signal to the count, driven by a kept
-``tie_high`` cell, and the read value of ``STATUS[10]`` comes from a kept ``tie_low`` cell. The respin drives each
-lane's increment from an all-ones detect of the operand (about six gates a lane) and adds the sticky flop, from
-the nearest spare group, on an existing clock leaf and scan chain. The change is a script on the routed database,
-proved equivalent to the changed RTL and signed off again with the same limits.
+``tie_high`` cell, and the read value of ``STATUS[10]`` comes from a kept ``tie_low`` cell. The operand
+``count_value`` of each lane and the status write are kept by name in synthesis, so that the respin can tap
+them. The flow's tie repair shares tie cells, so the increment's tie also holds some flops' resets; the respin
+moves only the adder's pins off it.
+
+The respin (``make respin``, ``flow/respin/eco.tcl``) drives each lane's increment from an all-ones detect of the
+operand, four NAND4, a NOR4 and an inverter of the lane's detect group (24 cells for four lanes). The sticky flag
+takes the lanes' events, a NAND2 of each detect group behind ``count[3]``, into ``spare_sticky_*``; where a lane's
+``count[3]`` flop stands over 150 um from its group, the value comes through two spare inverters, one from the
+grid beside the flop and one from the detect group, so that the flop's output does not drive the long branch. The
+flag joins the nearest ``pix_clk`` leaf with a free place under the fanout limit and is spliced into the nearest
+chain. A new load goes on the net of the source's buffer tree nearest to it that has a load to spare. The script
+counts the cells of each change and stops above 30. The change is a flow variant on the routed database, proved
+equivalent to the changed RTL and signed off again with the same limits and a ``[frozen]`` table.
 
 The changed RTL is kept as patches in ``eco/``, so that the frozen sources still build the base. ``make
 respin-src`` applies them to a copy, together with the patches of the reference model, the testbench and the
