@@ -80,3 +80,9 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb constraints/$(DESIGN).
 	mkdir -p $(VIEW_WORK)
 	SDC=constraints/$(DESIGN).$*.sdc OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
 
+
+# the views of both revisions, in build/views/base and build/views/respin
+.PHONY: handoff
+handoff: $(FINAL_DIR)/$(DESIGN).gds $(RESPIN_FINAL)/$(DESIGN).gds
+	$(MAKE) --no-print-directory views REVISION=base
+	$(MAKE) --no-print-directory views REVISION=respin VIEW_RESULTS=$(RESPIN_RESULTS)
