@@ -41,9 +41,9 @@ export SDC_HELPER := $(abspath $(dir $(realpath $(shell command -v signoff)))/..
 
 include tools/tools.mk
 include tests/netlist/netlist.mk
-include scripts/handoff.mk
 include eco/eco.mk
 include flow/respin/respin.mk
+include scripts/handoff.mk
 
 .PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
 	cts route final signoff ci-flow ci-flow-selftest equivalence signoff-bench signoff-slack ci check-targets check-targets-selftest
