@@ -1,8 +1,7 @@
 diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
-index 7b379fe..02d2e30 100644
 --- a/tb/fusion_engine_tb.sv
 +++ b/tb/fusion_engine_tb.sv
-@@ -8,6 +8,7 @@ module fusion_engine_tb;
+@@ -8,6 +8,7 @@
    localparam int GUARD_CLOSED = 0;
    localparam int GUARD_OPEN = 1;
    localparam int GUARD_MIXED = 2;
@@ -10,7 +9,7 @@ index 7b379fe..02d2e30 100644
  
    // clocks and resets
    real pix_period;
-@@ -170,6 +171,7 @@ module fusion_engine_tb;
+@@ -170,6 +171,7 @@
    bit_track track_miss;
    bit_track track_overlap;
    bit_track track_build;
@@ -18,7 +17,7 @@ index 7b379fe..02d2e30 100644
    real pixel_fall_time;
    real pixel_rise_time;
    int pixel_resets;
-@@ -492,6 +494,8 @@ module fusion_engine_tb;
+@@ -492,6 +494,8 @@
          entry.cycle = sampled;
          entry.lane = lane;
          entry.joint = expected_joint[LANES * group + lane];
@@ -27,7 +26,7 @@ index 7b379fe..02d2e30 100644
          model.count(lane, entry.joint);
          count_log.push_back(entry);
        end
-@@ -528,6 +532,7 @@ module fusion_engine_tb;
+@@ -528,6 +532,7 @@
        track_miss.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_overlap.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_build.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
@@ -35,7 +34,7 @@ index 7b379fe..02d2e30 100644
      end
    end
  
-@@ -674,7 +679,7 @@ module fusion_engine_tb;
+@@ -674,7 +679,7 @@
      ahb.read(ADDR_STATUS, data, error);
      if (error)
        fail("STATUS read got ERROR");
@@ -44,7 +43,7 @@ index 7b379fe..02d2e30 100644
        fail($sformatf("STATUS reserved bits set: %h", data));
      check_bit("ACCUMULATING", track_accumulating, t0, $realtime, data[STATUS_ACCUMULATING]);
      check_bit("PENDING", track_pending, t0, $realtime, data[STATUS_PENDING]);
-@@ -682,6 +687,7 @@ module fusion_engine_tb;
+@@ -682,6 +687,7 @@
      check_bit("FRAME_ACTIVE", track_active, t0, $realtime, data[STATUS_FRAME_ACTIVE]);
      check_bit("WINDOW_MISS", track_miss, t0, $realtime, data[STATUS_WINDOW_MISS]);
      check_bit("BUILD_OVERLAP", track_overlap, t0, $realtime, data[STATUS_BUILD_OVERLAP]);
@@ -52,7 +51,7 @@ index 7b379fe..02d2e30 100644
    endtask
  
    task automatic check_control();
-@@ -716,6 +722,10 @@ module fusion_engine_tb;
+@@ -716,6 +722,10 @@
        model_overlap = 0;
        track_overlap.change(t0, $realtime, 0);
      end
@@ -63,7 +62,7 @@ index 7b379fe..02d2e30 100644
    endtask
  
    // guarded memories
-@@ -1387,7 +1397,7 @@ module fusion_engine_tb;
+@@ -1430,7 +1440,7 @@
      check_some_hist(8);
  
      // a FLOOR write during a build gives each bin the old or the new floor
@@ -72,7 +71,7 @@ index 7b379fe..02d2e30 100644
      other.hist = model.hist;
      other.floor_level = model.floor_level;
      control_write(32'h2);
-@@ -1888,7 +1898,7 @@ module fusion_engine_tb;
+@@ -1931,7 +1941,7 @@
      check_some_hist(16);
  
      // in the middle of a build with CLEAR, every class and count is old or new
@@ -81,7 +80,7 @@ index 7b379fe..02d2e30 100644
      old_model.hist = model.hist;
      old_model.class_table = model.class_table;
      control_write(32'h6);
-@@ -2018,6 +2028,211 @@ module fusion_engine_tb;
+@@ -2061,6 +2071,211 @@
      check_all_tables();
    endtask
  
@@ -293,7 +292,7 @@ index 7b379fe..02d2e30 100644
    // run
  
    initial begin
-@@ -2060,6 +2275,7 @@ module fusion_engine_tb;
+@@ -2103,6 +2318,7 @@
      track_miss = new();
      track_overlap = new();
      track_build = new();
@@ -301,7 +300,7 @@ index 7b379fe..02d2e30 100644
      foreach (uncertain[lane, bin])
        uncertain[lane][bin] = 0;
      if (!$value$plusargs("test=%s", test_name))
-@@ -2067,7 +2283,7 @@ module fusion_engine_tb;
+@@ -2110,7 +2326,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random = new(seed);
@@ -310,7 +309,7 @@ index 7b379fe..02d2e30 100644
      period_length = 80;
      length_jitter = 6;
      de_offset = 8;
-@@ -2111,8 +2327,12 @@ module fusion_engine_tb;
+@@ -2154,10 +2370,14 @@
        "ratio15": test_ratio('hAAAA, 3, 0, 0);
        "ratio2": test_ratio('h8000, 2, 1, 1000);
        "ratio12": test_ratio('hD555, 3, 0, 0);
@@ -320,6 +319,8 @@ index 7b379fe..02d2e30 100644
 +        test_early();
 +      end
        "b_early": test_early();
+       "own_line_late": test_own_line(6, 15);
+       "own_line_early": test_own_line(15, 6);
 +      "saturation": test_saturation();
        "histogram": test_histogram();
        "build": test_build();

@@ -20,8 +20,15 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
     source [file join [file dirname [info script]] extraction.tcl]
-    extract_corners $stem
-    file delete $stem.slow.spef $stem.fast.spef
+    # An open net stops the extraction; the layout checks below still run, and the fault is reported,
+    # with timing on placement estimates in its place.
+    set extraction_faults 0
+    if {[catch {extract_corners $stem} message]} {
+        puts "extraction failed: $message"
+        set extraction_faults 1
+        estimate_parasitics -placement
+    }
+    file delete -force $stem.slow.spef $stem.fast.spef
 } else {
     estimate_parasitics -placement
 }
@@ -121,6 +128,7 @@ if {$::env(PARASITICS) eq "extracted"} {
         }
     }
     puts $out "unrouted_nets $unrouted"
+    puts $out "extraction_faults $extraction_faults"
 
     set open_supplies 0
     foreach inst [$block getInsts] {

@@ -4,7 +4,8 @@ import argparse
 import re
 import sys
 
-FAULTS = ["router_violations", "unconstrained_endpoints", "illegal_macros", "unconnected_supply_pins", "unrouted_nets"]
+FAULTS = ["router_violations", "unconstrained_endpoints", "illegal_macros", "unconnected_supply_pins", "unrouted_nets",
+          "extraction_faults"]
 SLACKS = {"setup_wns_ns": "setup", "hold_wns_ns": "hold"}
 
 
