@@ -127,3 +127,42 @@ on all 16 chains, chain 13 one flop longer.
 
 Decision: the base carries the lane regions, the lane fanout buffers, the stronger detect groups and the sticky
 group from R16 on.
+
+Antennas on SRAM inputs (R13)
+-----------------------------
+
+The SRAM LEFs of the kit on this machine (ihp-sg13g2 0.3.0) do give their input pins a gate area: every one of the
+284, 312 and 90 input pins of the 512x64, 512x32 and 256x16 macros carries ``ANTENNAMODEL OXIDE1`` and
+``ANTENNAGATEAREA 0.20085 LAYER Metal2`` (0.3367 and 1.43 um2 on some control pins), in the same form as the
+standard cells' own pins (``sg13g2_nand2_1``: 0.2418 um2). The flow's database reads them as each pin's default
+antenna model, so the flow's antenna check and repair already see the nets into the 14 macros, and a copy of the
+LEFs with a gate area added would change nothing. No such copy was made.
+
+The stricter antenna deck, which counts no driver that only a higher metal joins as protection
+(``make antenna-strict``, written at build time from the kit's deck), found no marker in R13's GDS, the layout of
+R12 (22 minutes):
+
+.. code-block:: text
+
+   31 rules, 0 markers
+   NO MARKERS
+
+DRC with the kit's extra rules (R14, R16)
+-----------------------------------------
+
+The sign-off's DRC ran once with ``[decks] extra_rules = true`` on the GDS of R14 (50 minutes) and of R16, the
+candidate base (45 minutes), from a copy of the configuration outside the repository, outside CI. Both passed,
+with no marker in any part of the deck:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2670 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist,
+                 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   back 540 rules, extra0 179, extra1 1, extra2 1, extra3 1, extra4 2, extra5 88, front 41, wells 9: 0 markers
+
+The committed configuration keeps ``extra_rules = false``, since the extra rules take 45 minutes on one core a
+part; the final run's base GDS is compared with R16's below. Metal density is not checked by the sign-off's DRC
+here, and the block has no metal fill of its own.
