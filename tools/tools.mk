@@ -52,7 +52,7 @@ define equivalence
 	"control_rule: off" \
 	"constants: {scan_en: 0}" \
 	"reset: {pix_rst_n: 0, fab_rst_n: 0}" \
-	"reset_cycles: 3" \
+	$(if $(word 2,$(3)),"reset_cycles: 24" "settle_on: each_clock","reset_cycles: 3") \
 	"hints: ['in/st']" \
 	"report_json: 'report.json'" \
 	"log_file: 'eqcheck.log'" \
@@ -62,11 +62,12 @@ define equivalence
 endef
 
 # equivalence of a mutated copy of the RTL with the RTL, at the ports of one module: $(1) work
-# folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) resets, held low for
-# three cycles at the start, $(5) inputs held at 0, $(6) exit code that the check must give (0 proved,
-# 1 refuted), which alone writes result.txt. The RTL is the reference in word cells and the mutant
-# is read into one-bit cells without mapping. Several clocks turn the control rule off, as in the
-# equivalence above.
+# folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) resets, held low at
+# the start, $(5) inputs held at 0, $(6) exit code that the check must give (0 proved, 1 refuted),
+# which alone writes result.txt. The RTL is the reference in word cells and the mutant is read into
+# one-bit cells without mapping. With one clock the resets are held for 3 of its cycles. With several
+# the control rule is off, as in the equivalence above, and the resets are held for 24 rounds of all
+# clocks, which covers the two cycles that the synchronous reset of the pixel domain lags.
 MUTANT_THREADS ?= 4
 MUTANT_WALL_S ?= 900
 KIT_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -92,7 +93,7 @@ define mutant_equivalence
 	"fine_cells: both" \
 	"clock: [$(call yaml_list,$(3))]" \
 	"reset: {$(call yaml_zeros,$(4))}" \
-	"reset_cycles: 3" \
+	$(if $(word 2,$(3)),"reset_cycles: 24" "settle_on: each_clock","reset_cycles: 3") \
 	$(if $(strip $(5)),"constants: {$(call yaml_zeros,$(5))}") \
 	$(if $(word 2,$(3)),"control_rule: off") \
 	"report_json: 'report.json'" \
