@@ -278,9 +278,10 @@ Mutants
 
 The mutant check of the sign-off command (its default draw of 30 mutants over all modules and 20 in control logic)
 leaves four mutants alive. Each one was given to the equivalence checker as a patch on a copy of the RTL
-(``tests/cases/mutant_NUMBER.patch``), and the copy was compared with the RTL, both starting from three cycles of
-the resets, with ``scan_en`` and ``test_mode`` held at 0 at the top. ``make mutant-proofs`` repeats the proof that
-succeeded, and ``make mutant-proofs-selftest`` gives the checker a mutation that the input stage shows at its ports
+(``tests/cases/mutant_NUMBER.patch``), and the copy was compared with the RTL, both starting from a reset. A module
+with one clock is reset for three of its cycles. At the top the resets are held for 24 rounds of both clocks, and
+``scan_en`` and ``test_mode`` are held at 0. ``make mutant-proofs`` repeats the proof that succeeded, and
+``make mutant-proofs-selftest`` gives the checker a mutation that the input stage shows at its ports
 (``b_word_valid`` without its ``b_taken`` mask), which must be refuted. The other comparisons are make targets of
 their own (``build/mutants/mutant_NUMBER/result.txt``), run by hand, and none of them passes. The checker's exit
 code stands in ``verdict.txt`` beside the target.
@@ -300,21 +301,21 @@ code stands in ``verdict.txt`` beside the target.
    * - 108
      - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
      - ports of ``fusion_engine``
-     - refuted at ``A_ADDR[1]`` of the lane 0 decision table macro after 126 cycles, in 222 s; the trace was not
-       followed to the output ports
+     - refuted at ``A_ADDR[0]`` of the lane 0 decision table macro after 89 cycles, in 121 s; the checker marks
+       its trace incomplete, and the trace was not followed to the output ports
    * - 12
      - ``~write`` stuck at 1 at ``A_REN`` of the lane 1 decision table (``sram_256x16``); the patch changes every
        lane
      - ports of ``fusion_engine``
-     - refuted at ``A_REN`` of the decision table macros in the first cycle, in 53 s
+     - no answer within the budget of 900 s
    * - 2
      - ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
      - ports of ``fusion_engine``
      - no answer within the budget of 900 s
 
 Mutant 105 is therefore no longer a survivor. The checker compares the pins of the macros in every cycle, as outputs
-of the design, so the refutations of 12 and 108 are at macro pins and not at ports, and a mutant that changes a
-macro pin only while the macro's output is unused can't be proved equal at the top. The other three mutants stay
+of the design, so the refutation of 108 is at a macro pin and not at a port, and a mutant that changes a macro pin
+only while the macro's output is unused, as 12 does, can't be proved equal at the top. The other three mutants stay
 alive and are listed in ``tb/pending``. The reasons below hold them equivalent at the ports under the stimulus that
 the specification allows, so no run that keeps to that stimulus can tell them from the RTL.
 
