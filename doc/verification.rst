@@ -357,7 +357,7 @@ Each high-severity case and each reset case of the design review has a planted f
 It is a patch in ``tests/cases`` that breaks the fix of that case, named with the check or test that must fail on
 it. The faults check of the sign-off command plants each patch in a copy of the project and passes when that check
 fails there and passes on the project as it is. The table gives the outcome of the faults check on this revision (8
-of 8 caught, 204 s).
+of 8 caught, 237 s).
 
 .. list-table::
    :header-rows: 1
