@@ -37,7 +37,7 @@ Clocks
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes. Each clock has a tree of its own inside
 the block, and the timing views give its insertion delay at each corner, so the chip's tree can be balanced
-against it. In run R12 ``pix_clk`` had 2.57 ns of insertion delay and 0.220 ns of skew at the slow corner. Every
+against it. In run R17 ``pix_clk`` had 2.27 ns of insertion delay and 0.317 ns of skew at the slow corner in the flow's report (1.96 ns mean arrival at sign-off's slow corner). Every
 path between the two clocks stays inside the block and passes the register bridge's synchronizers.
 
 Resets
@@ -115,8 +115,9 @@ chip's horizontal TopMetal2 straps must cross every TopMetal1 strap at a pitch o
 each crossing. A TopMetal2 strap at least 6 um wide lets a crossing hold a 3 x 3 array of cuts.
 
 The specification limits static IR drop to 3% per rail, 36 mV at the typical 1.20 V. The block is one level, so
-this limit is its own and no share of it goes to a level below. Sign-off measured 0.04% (0.49 mV) for the block
-in run R12, with its TopMetal1 pins as ideal supplies. The remaining 2.96% (35.5 mV) is left to the chip's grid
+this limit is its own and no share of it goes to a level below. Sign-off measured 0.072% (0.86 mV) on VDD and
+0.041% on VSS for the block in run R17, with its TopMetal1 pins as ideal supplies. The remaining 2.93% (35.1 mV) is
+left to the chip's grid
 between its bumps and the block's pins, and the drop there adds to the block's. Because sign-off feeds the
 TopMetal1 straps along their whole length, the drop along a strap between two TopMetal2 crossings and in TopVia2
 counts to the chip's share. The plan estimates that part at 2.9 mV for the worst path at a 900 um crossing pitch
@@ -212,7 +213,7 @@ Scan and test mode
 
    * - Chains
      - Clock
-     - Length in run R12
+     - Length in run R17 (base)
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``pix_clk``
      - 911 or 912 flops each
@@ -314,5 +315,21 @@ and on a cut file, and passing the base against itself.
 Respin revision
 ---------------
 
-The respin's views, its sign-off run and its layer XOR against the base revision are recorded here once the
-respin is signed off.
+The respin is the base with the metal-only change of the interface specification, section "Respin revision":
+saturating histogram counts and the sticky flag ``STATUS[10]``. ``make respin`` runs it as a script on the base's
+routed database (``flow/respin/eco.tcl``), then the flow's last stage as a variant of its own into
+``build/respin/flow/final``. For integration it differs from the base only in these points:
+
+- Pins, outline, placement, every front-end layer and the clock tree's cells are those of the base; the layer XOR
+  against the base is empty (run R17). The LEF abstract is the base's.
+- The wiring on Metal1 to Metal5 differs on the touched nets (145 in R17), and so do the SPEF and the timing models.
+  Port timing is the base's: the change touches no port path.
+- Scan chain 13 (``scan_in[13]`` to ``scan_out[13]``) holds one flop more, 912, the sticky flag. A tester's
+  patterns for the base must be regenerated for that chain.
+- The sticky flag is cleared by a pixel-domain reset and kept through a fabric reset alone, like ``STATUS[8]`` and
+  ``STATUS[9]``.
+- ``ID`` reads 0x46450401 in both revisions, since the spare budget has no room for it, so no register tells the
+  revisions apart.
+
+``make handoff`` builds the views of both revisions (``build/views/base``, ``build/views/respin``) in the same way
+as above.

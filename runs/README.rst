@@ -126,3 +126,48 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.70
      - `R12 <r09_lane_gate_and_signoff.rst>`_
+   * - R13
+     - routed, GDS (frozen outline)
+     - +0.020
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.70
+     - `R13 <r13_freeze_and_closure.rst>`_
+   * - R14
+     - routed, GDS, respin; slack and electrical
+     - +0.102 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 1.69
+     - `R14 <r13_freeze_and_closure.rst>`_
+   * - R15
+     - routed, GDS, respin
+     - +0.123
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.69
+     - `R15 <r13_freeze_and_closure.rst>`_
+   * - R16
+     - routed, GDS, respin; whole sign-off, DRC with extra rules
+     - +0.173 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R16 <r13_freeze_and_closure.rst>`_
+   * - R17
+     - make signoff from a clean checkout, both revisions
+     - +0.173 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R17 <r13_freeze_and_closure.rst>`_

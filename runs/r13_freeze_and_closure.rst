@@ -166,3 +166,46 @@ with no marker in any part of the deck:
 The committed configuration keeps ``extra_rules = false``, since the extra rules take 45 minutes on one core a
 part; the final run's base GDS is compared with R16's below. Metal density is not checked by the sign-off's DRC
 here, and the block has no metal fill of its own.
+
+R17: make signoff from a clean checkout
+---------------------------------------
+
+R17 is ``make signoff`` on a fresh clone of commit e638391 with an empty ``build/``, at 8 threads: 58 minutes.
+It rebuilt the base (its DEF the same as R16's, byte for byte after the header, so the DRC with the extra rules of
+R16 holds for it), ran the respin's change, and signed off both revisions:
+
+.. code-block:: text
+
+   SIGNOFF PASS fusion_engine: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   figures: synth_cells=81545 die_area_um2=4.52e+06 cell_area_um2=1.6957e+06 wire_length_um=5.8699e+06
+            power_mw=52.188 setup_slack_ns=0.17329 hold_slack_ns=0.039684 timed_endpoints=65372
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fusion_engine_respin: run once with --record, and commit it
+   SIGNOFF FAIL fusion_engine_respin (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt,
+                levels, faults
+   PASS  frozen       6 of 6 items passed     (0 cells added, removed, moved or resized; one clock-tree change,
+                                               the listed spare_sticky_flop)
+   PASS  goals        7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+
+``lock`` is not applicable in a clone outside the working tree. Every own check passed: the scan flush of all 16
+chains and the reset simulation on both revisions, the target checks of the base, the respin's equivalence with
+the patched RTL, and the layer XOR:
+
+.. code-block:: text
+
+   layer                      gds  base shapes  respin shapes  xor polygons  xor area um2
+   Activ.drawing              1/0     10561685       10561685             0        0.0000
+   GatPoly.drawing            5/0      7456883        7456883             0        0.0000
+   Cont.drawing               6/0     18329279       18329279             0        0.0000
+   pSD.drawing               14/0      1718901        1718901             0        0.0000
+   NWell.drawing             31/0      1353495        1353495             0        0.0000
+   compared 10 layers in 106 s; texts are not compared
+   XOR PASS: layers that differ or are unknown: 0
+
+The respin's change took 24 spare cells for the saturating counts and 18 for the sticky flag (its four events,
+four pairs of inverters for ``count[3]``, and the flag's own six cells), and touched 145 nets. The only failure was
+the record of the respin's figures, which the new configuration did not yet have. The respin was then signed off
+once more with ``--record`` and the base's figures renewed with ``--record`` on the checks that measure them, and
+``runs/signoff.csv`` was committed for R18.
