@@ -171,3 +171,12 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.70
      - `R17 <r13_freeze_and_closure.rst>`_
+   * - R18
+     - make signoff from a clean checkout, both revisions SIGNOFF PASS
+     - +0.173 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R18 <r13_freeze_and_closure.rst>`_

@@ -209,3 +209,22 @@ four pairs of inverters for ``count[3]``, and the flag's own six cells), and tou
 the record of the respin's figures, which the new configuration did not yet have. The respin was then signed off
 once more with ``--record`` and the base's figures renewed with ``--record`` on the checks that measure them, and
 ``runs/signoff.csv`` was committed for R18.
+
+R18: make signoff from a clean checkout, both revisions signed off
+-------------------------------------------------------------------
+
+R18 is ``make signoff`` on a fresh clone of commit 8fc9d0c, which holds the recorded figures of both revisions,
+with an empty ``build/``: 57 minutes, exit 0. Both layouts equal R17's (and R16's) DEF after the header.
+
+.. code-block:: text
+
+   SIGNOFF PASS fusion_engine: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS fusion_engine_respin: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN FLUSH PASS: 16 chains            (base and respin)
+   RESET X PASS: control outputs known from the assertion through 24 fab_clk cycles after release  (both)
+   FLOORPLAN CHECK PASS                  (target checks, with their failing cases)
+   Verdict: EQUIVALENT (exit 0)          (respin's routed netlist against the patched RTL)
+   XOR PASS: layers that differ or are unknown: 0   (with its selftest)
+
+The base's faults check ran its eight planted faults, each caught. CI on a clean clone of the same commit passed
+all 18 steps in 16 minutes.
