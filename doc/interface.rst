@@ -184,9 +184,12 @@ must compute with the same integer arithmetic:
 
 Within its line period, word w of a B line must arrive no earlier than cycle o + floor(w·65536 / ``STEP_X``) and
 no later than cycle o + floor(w·65536 / ``STEP_X``) + 4. Here o is the cycle in which ``a_de`` rises in the same
-period; in a period without an A row, o is the period start plus the ``a_de`` offset of the frame's rows (all
-rows of a frame must use the same offset). B lines that break this timing give undefined resampled values in the
-rows that use them; nothing else is affected.
+period. In a period without an A row, o is the period start plus the ``a_de`` offset of the rows of the line's
+own frame (all rows of a frame must use the same offset). This holds also where the period belongs to the next
+frame, as for a frame's last line in the period in which the next frame's ``a_vsync`` rises, because the next
+frame's offset is not known before its row 0 arrives. B lines that break this timing give undefined resampled
+values in the rows that use them, and a line that begins too late may set ``WINDOW_MISS``. Nothing else is
+affected.
 
 Frames on B are matched to frames on A by position: a B frame whose ``b_vsync`` rises while A has no frame in
 progress (before row 0 of the next A frame, or after the last row of the previous one has arrived) belongs to the

@@ -177,11 +177,10 @@ Where the specification leaves a choice, the testbench takes the reading below a
   at least 546 cycles after a build starts.
 - A ``FLOOR`` write during a build changes the class of a bin only as far as that one floor moves, so every class
   after the build is the class with the old floor or the class with the new one.
-- In a period without an A row, the ``a_de`` offset that times a B line's words is that of the A frame that the
-  period belongs to. The runs that change the offset between frames put the next frame's line 0 into the period
-  in which its ``a_vsync`` rises, where the offset of that frame applies while a row of the frame before is output.
-  The runs ``own_line_late`` and ``own_line_early`` put the last line of a frame into that period instead, where
-  this reading and the RTL differ (see "Open items").
+- In a period without an A row, a B line's words are timed by the ``a_de`` offset of its own frame, as
+  "The lead of channel B" fixes. The runs that change the offset between frames put the next frame's line 0 into
+  the period in which its ``a_vsync`` rises, and ``own_line_late`` and ``own_line_early`` put the last line of a
+  frame there, where the next frame's rows use another offset.
 - The slave follows AHB-Lite on a shared bus: it takes an address phase only while ``ahb_hready`` is 1, and ignores
   one with ``ahb_hsel`` 0.
 
@@ -347,8 +346,9 @@ the specification allows, so no run that keeps to that stimulus can tell them fr
    row's. If the line belongs to the next frame (the end of ``b_late``), it replaces a line that the row does not
    use, and the live window gives every tap the same source as the held one. The two windows differ only in the
    replaced line, so a difference needs a row that takes the replaced line as its nearest line, which the
-   specification excludes for lines of the next frame. A line of the row's own frame that begins that late is
-   missed by the RTL itself (``own_line_late`` under "Open items").
+   specification excludes for lines of the next frame. A line of the row's own frame that begins that late breaks the
+   word timing, so the specification leaves the row's resampled values undefined (section "Runs outside the run
+   list").
 
 Planted faults
 --------------
@@ -414,18 +414,26 @@ crossings check on the project's own build, so the faults check needs ``build/fl
 or made the same way. On the unplaced DEF, which has no scan chains, the crossings check fails its item
 ``unlisted/shift`` on the clean design too, so the fault is held to the item ``reset/pix_rst_n``.
 
-Open items
-----------
+Runs outside the run list
+-------------------------
 
-``own_line_late`` and ``own_line_early`` are runs of the bench that are not in ``design.json``, because both fail on
-the RTL. In each, the last B line of a frame comes in the period in which the next frame's ``a_vsync`` rises.
-Following the reading above, that period belongs to the next frame, and the line's words are timed by the next
-frame's ``a_de`` offset, which is 15 against 6 cycles in ``own_line_late`` and 6 against 15 in ``own_line_early``.
-In ``own_line_late`` the line begins after the window of the last row is chosen, so the row misses it and sets
-``WINDOW_MISS``. In ``own_line_early`` the line begins before the row's slot and is read from its buffer while it is
-still being written, so some resampled values are wrong. Both runs pass when the line's words are timed by the
-offset of its own frame, which is what the RTL expects. The specification must say which offset times such a line.
-Both runs are listed in ``tb/pending``.
+The sign-off command takes at most twelve bench runs, so three runs stand outside ``design.json``. ``make
+bench-extra`` runs ``own_line_late`` (seed 13) and ``own_line_early`` (seed 14) on the base sources, and ``make
+respin-bench-extra`` runs both and ``b_early`` (seed 12) on the respin's patched copy. Each run passes when the
+simulator exits with 0 and the log ends with ``BENCH PASS``. CI runs both targets, and ``make bench-extra-selftest``
+shows that an unknown test fails the check.
+
+In both ``own_line`` runs the last B line of a frame comes in the period in which the next frame's ``a_vsync``
+rises, with ``a_de`` offsets of 6 and 15 cycles for the two frames (``own_line_late``) or 15 and 6
+(``own_line_early``). The bench first timed that line by the offset of the frame that the period belongs to, the
+next one, and both runs failed on the RTL. In ``own_line_late`` the line began after the last row's window had
+been chosen, so the row missed it and set ``WINDOW_MISS`` (3 errors). In ``own_line_early`` it was read from its
+buffer while it was still being written (1 error). That reading asked the design to time a line by an offset
+that it can't know yet, because the next frame's row 0 arrives at least one period later. "The lead of channel B"
+now fixes the offset of the line's own frame, and the two runs time the line that way. Each also checks that the
+line lies in a period of the next frame and is timed by its own frame's offset. Both pass on the RTL. Timed by
+the next frame's offset, the line breaks its word timing, and the specification leaves the resampled values of
+the rows that use it undefined.
 
 Respin revision
 ---------------

@@ -1205,8 +1205,8 @@ module fusion_engine_tb;
     expect_sticky(0, 0);
   endtask
 
-  // The last B line of a frame comes in the period in which the next frame's a_vsync rises. That period
-  // belongs to the next frame, so the line's words are timed by the next frame's a_de offset.
+  // The last B line of a frame comes in the period in which the next frame's a_vsync rises, while the next
+  // frame's rows use another a_de offset. The line's words are timed by its own frame's offset.
   task automatic test_own_line(int first, int second);
     frame_data frames[$];
     int offsets[];
@@ -1222,6 +1222,7 @@ module fusion_engine_tb;
     run_frames(frames, 4, 4);
 
     offsets = '{first, second};
+    void'(frame_offsets(frames, offsets));
     frame_index = -1;
     last_line_period = -1;
     foreach (pending_periods[i]) begin
@@ -1229,15 +1230,11 @@ module fusion_engine_tb;
       period = pending_periods[i];
       if (period.vsync && (i == 0 || !pending_periods[i - 1].vsync) && frame_index < 1)
         frame_index++;
-      period.de_offset = offsets[(frame_index < 0) ? 0 : frame_index];
-      if (period.length < period.de_offset + model.a_width + 40)
-        period.length = period.de_offset + model.a_width + 40;
-      if (period.b_line >= 0) begin
-        if (period.length < period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6)
-          period.length = period.de_offset + word_slot(model.b_width - 1, model.step_x) + 6;
-        schedule_words(period, model.b_width, model.step_x, random, 4);
-        if (period.b_frame == frames[0] && period.b_line == model.b_height - 1 && frame_index == 1)
-          last_line_period = i;
+      if (period.b_frame == frames[0] && period.b_line == model.b_height - 1 && frame_index == 1) begin
+        last_line_period = i;
+        if (period.frame != null || period.de_offset != first)
+          fail($sformatf("bench: the last B line of frame %0d is timed by an offset of %0d", frames[0].id,
+                         period.de_offset));
       end
     end
     if (last_line_period < 0)
