@@ -24,6 +24,16 @@ $(RCX_MIN_RULES): $(RCX_NOMINAL) scripts/scale_rules.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/scale_rules.py $< 0.88 -o $@
 
+# copies of the SRAM LEFs in which every input pin has an antenna gate area, the kit's own 0.20085 um2
+# where a pin lacks one, so that the antenna check and repair see every net into a macro
+export MACRO_LEF_DIR := $(abspath $(BUILD)/lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+MACRO_GATE_AREA := 0.20085
+
+$(MACRO_LEF_DIR)/%.lef: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef scripts/macro_lef.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/macro_lef.py $< --gate-area $(MACRO_GATE_AREA) -o $@ | tee $@.txt
+
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
@@ -61,7 +71,7 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 floorplan: $(FLOW_DIR)/floorplan.def
 
-$(FLOW_DIR)/floorplan.def: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
+$(FLOW_DIR)/floorplan.def: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(MACRO_LEFS)
 	rm -rf $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -199,7 +209,7 @@ signoff-slack: $(FINAL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical --out $(BUILD)/ci/signoff-slack
 
 # the front-end checks of the sign-off command: lock, design, bench, coverage and mutants
-signoff-bench:
+signoff-bench: $(MACRO_LEFS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-bench
 
 # continuous integration: every step above that a clean checkout can run, each reported
@@ -229,6 +239,19 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 
 clean:
 	rm -rf $(BUILD)/*
+
+# an input pin without a gate area must get one, and one without a port layer must stop the copy
+.PHONY: macro-lef-selftest
+macro-lef-selftest: $(firstword $(MACRO_LEFS))
+	mkdir -p $(BUILD)/selftest
+	awk '/ANTENNAGATEAREA/ && !done { done = 1; next } { print }' $< > $(BUILD)/selftest/no_gate_area.lef
+	$(PYTHON_EXE) scripts/macro_lef.py $(BUILD)/selftest/no_gate_area.lef --gate-area $(MACRO_GATE_AREA) \
+		-o $(BUILD)/selftest/given.lef | grep -q ", 1 given $(MACRO_GATE_AREA) um2"
+	test "$$(grep -c ANTENNAGATEAREA $(BUILD)/selftest/given.lef)" = "$$(grep -c ANTENNAGATEAREA $<)"
+	awk '/ANTENNAGATEAREA/ && !gate { gate = 1; next } gate && /^ *LAYER/ && !layer { layer = 1; next } { print }' \
+		$< > $(BUILD)/selftest/no_layer.lef
+	if $(PYTHON_EXE) scripts/macro_lef.py $(BUILD)/selftest/no_layer.lef --gate-area $(MACRO_GATE_AREA) \
+		-o $(BUILD)/selftest/no_layer_out.lef; then echo "a pin without a port layer was copied"; exit 1; fi
 
 # The kit's antenna deck counts a driver that only a higher metal joins as protection, so it passes
 # most long nets into a macro. This stricter copy, written into the build from the kit's deck, counts

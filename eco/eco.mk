@@ -49,5 +49,5 @@ $(RESPIN_NETLIST): $(RESPIN_DIR)/rtl.sha256 $(FUNC_SDC) tools/synth.tcl
 	$(PYTHON_EXE) scripts/unit_counts.py $@ > $(SYNTH_DIR)/unit_counts.txt
 
 # the front-end checks of the sign-off command on the patched copy
-signoff-respin-bench: respin-src
+signoff-respin-bench: respin-src $(MACRO_LEFS)
 	signoff run signoff/$(DESIGN)_respin.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/ci/respin-bench

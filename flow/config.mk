@@ -12,7 +12,7 @@ export SDC_FILE = $(project)/constraints/fusion_engine.func.sdc
 export SCAN_PATHS_TIMED = 1
 
 # views, slow corner for setup and fast for hold
-export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(sram)/lef/$(macro).lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(macros),$(MACRO_LEF_DIR)/$(macro).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(macros),$(sram)/lib/$(macro)_typ_1p20V_25C.lib)

@@ -13,12 +13,15 @@ gds = "$build/flow/final/fusion_engine.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"
 
 [[mode]]
 name = "func"

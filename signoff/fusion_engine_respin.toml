@@ -38,12 +38,15 @@ max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+lef = "$build/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"
 
 [[mode]]
 name = "func"
