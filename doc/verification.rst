@@ -452,7 +452,8 @@ windows. The ``histogram`` run, which sets counts near 0xFFFF before it counts, 
 of wrapping ones.
 
 The sign-off command takes at most twelve runs. The patched run list therefore drops ``test=b_early,seed=12``,
-whose test now runs at the end of ``test=b_late,seed=6``, and gives its place to the saturation run.
+whose test now runs at the end of ``test=b_late,seed=6``, and gives its place to the saturation run. ``make
+respin-bench-extra`` runs ``test=b_early,seed=12`` alone on the patched copy as well.
 
 .. list-table::
    :header-rows: 1
