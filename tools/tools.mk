@@ -67,21 +67,31 @@ endef
 # equivalence of a mutated copy of the RTL with the RTL, at the ports of one module: $(1) work
 # folder, whose mutant/ holds the mutated rtl/, $(2) module, $(3) clocks, $(4) resets, held low at
 # the start, $(5) inputs held at 0, $(6) exit code that the check must give (0 proved, 1 refuted),
-# which alone writes result.txt. The RTL is the reference in word cells and the mutant is read into
-# one-bit cells without mapping. With one clock the resets are held for 3 of its cycles. With several
-# the control rule is off, as in the equivalence above, and the resets are held for 24 rounds of all
-# clocks, which covers the two cycles that the synchronous reset of the pixel domain lags.
+# which alone writes result.txt, $(7) macros read from the kit's behavioural model instead of being
+# compared at their pins, $(8) further sources of both designs, such as a proof wrapper. The RTL is
+# the reference in word cells and the mutant is read into one-bit cells without mapping. With one
+# clock the resets are held for 3 of its cycles. With several the control rule is off, as in the
+# equivalence above, and the resets are held for 24 rounds of all clocks, which covers the two
+# cycles that the synchronous reset of the pixel domain lags. Registers without a reset power up
+# alike in both designs (coupled), because the mutant and the RTL describe the same flip-flops and
+# macro cells.
 MUTANT_THREADS ?= 4
 MUTANT_WALL_S ?= 900
-KIT_LIB_FILES := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 comma := ,
 yaml_list = $(subst $(eval) ,$(comma) ,$(strip $(1)))
 yaml_zeros = $(subst ?, ,$(subst $(eval) ,$(comma) ,$(foreach name,$(1),$(name):?0)))
+mutant_boxes = $(filter-out $(1),$(MACROS))
+mutant_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(call mutant_boxes,$(1)),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+mutant_models = $(foreach macro,$(1),$(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v) \
+	$(if $(filter RM_IHPSG13_1P_%,$(1)),$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+	$(if $(filter RM_IHPSG13_2P_%,$(1)),$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 define mutant_equivalence
-	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(KIT_LIB_FILES)) -o $(1)/in/golden.v $(RTL_FILES) > $(1)/golden.log 2>&1
+	$(GATESYN) ref --top $(2) -D FUNCTIONAL $(addprefix --lib ,$(call mutant_libs,$(7))) -o $(1)/in/golden.v \
+	$(RTL_FILES) $(abspath $(8)) $(call mutant_models,$(7)) > $(1)/golden.log 2>&1
 	cd $(1)/mutant && MUTANT_TOP=$(2) MUTANT_OUT=../in/mutant.gates.v MUTANT_THREADS=$(MUTANT_THREADS) RTL_FILES="$(RTL_FILES)" \
+	MUTANT_BOXES="$(call mutant_boxes,$(7))" MUTANT_SOURCES="$(abspath $(8)) $(call mutant_models,$(7))" \
 	$(GATESYN) $(CURDIR)/tools/mutant.tcl > ../mutant.log 2>&1
 	printf '%s\n' \
 	"input_paths:" \
@@ -89,11 +99,12 @@ define mutant_equivalence
 	"  - ['in/mutant.gates.v', 'in/golden.v.boxes']" \
 	"verilog_design1_top: '$(2)'" \
 	"verilog_design2_top: '$(2)'" \
-	"liberty_files: [$(call yaml_list,$(foreach file,$(KIT_LIB_FILES),'$(file)'))]" \
+	"liberty_files: [$(call yaml_list,$(foreach file,$(call mutant_libs,$(7)),'$(file)'))]" \
 	"mode: reset" \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"fine_cells: both" \
+	"unset_registers: coupled" \
 	"clock: [$(call yaml_list,$(3))]" \
 	"reset: {$(call yaml_zeros,$(4))}" \
 	$(if $(word 2,$(3)),"reset_cycles: 24" "settle_on: each_clock","reset_cycles: 3") \
@@ -101,8 +112,10 @@ define mutant_equivalence
 	$(if $(word 2,$(3)),"control_rule: off") \
 	"report_json: 'report.json'" \
 	"log_file: 'eqcheck.log'" \
+	"trace_vcd: 'trace.vcd'" \
 	"threads: $(MUTANT_THREADS)" \
 	"budget_wall_s: $(MUTANT_WALL_S)" > $(1)/job.yaml
-	cd "$$(realpath $(1))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	echo "exit code $$status, expected $(6)" | tee verdict.txt; test $$status -eq $(6) && mv verdict.txt result.txt; }
+	cd "$$(realpath $(1))" && { start=$$(date +%s); $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	echo "exit code $$status, expected $(6), $$(( $$(date +%s) - start )) s" | tee verdict.txt; \
+	test $$status -eq $(6) && mv verdict.txt result.txt; }
 endef
