@@ -277,18 +277,20 @@ Mutants
 -------
 
 The mutant check of the sign-off command (its default draw of 30 mutants over all modules and 20 in control logic)
-leaves four mutants alive. Each one was given to the equivalence checker as a patch on a copy of the RTL
-(``tests/cases/mutant_NUMBER.patch``), and the copy was compared with the RTL, both starting from a reset. A module
-with one clock is reset for three of its cycles. At the top the resets are held for 24 rounds of both clocks, and
-``scan_en`` and ``test_mode`` are held at 0. ``make mutant-proofs`` repeats the proof that succeeded, and
-``make mutant-proofs-selftest`` gives the checker a mutation that the input stage shows at its ports
-(``b_word_valid`` without its ``b_taken`` mask), which must be refuted. The other comparisons are make targets of
-their own (``build/mutants/mutant_NUMBER/result.txt``), run by hand, and none of them passes. The checker's exit
-code stands in ``verdict.txt`` beside the target.
+leaves four mutants alive. Each one is a patch on a copy of the RTL (``tests/cases/mutant_NUMBER.patch``), and the
+copy is compared with the RTL by the equivalence checker at the ports of one unit, both starting from a reset. A
+unit with one clock is reset for three of its cycles. At the top the resets are held for 24 rounds of both clocks,
+and ``scan_en`` and ``test_mode`` are held at 0. Registers without a reset power up alike in both designs, because
+the mutant and the RTL describe the same flip-flops. A macro is compared at its pins unless the comparison reads it
+from the PDK's behavioural model, in which case its array and output register are logic and only its effect at
+the unit's ports counts. ``make mutant-proofs`` repeats the proofs that succeeded, and
+``make mutant-proofs-selftest`` repeats the self-tests below. The other comparisons are make targets of their own
+(``build/mutants/mutant_NUMBER/result.txt``), run by hand, and none of them passes. The checker's exit code and
+the run time stand in ``verdict.txt`` beside the target, or in ``result.txt`` when the code is the expected one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 14 44
+   :widths: 8 30 22 40
 
    * - Mutant
      - Change
@@ -297,27 +299,63 @@ code stands in ``verdict.txt`` beside the target.
    * - 105
      - ``b_de_stage`` never reset (``input_stage``)
      - ports of ``input_stage``
-     - proved equivalent in under a second; the self-test mutation is refuted at ``b_word_valid``
-   * - 108
-     - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
-     - ports of ``fusion_engine``
-     - refuted at ``A_ADDR[0]`` of the lane 0 decision table macro after 89 cycles, in 121 s; the checker marks
-       its trace incomplete, and the trace was not followed to the output ports
-   * - 12
-     - ``~write`` stuck at 1 at ``A_REN`` of the lane 1 decision table (``sram_256x16``); the patch changes every
-       lane
-     - ports of ``fusion_engine``
-     - no answer within the budget of 900 s
+     - proved equivalent (exit 0) in 1 s
    * - 2
      - ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
-     - ports of ``fusion_engine``
-     - no answer within the budget of 900 s
+     - ports of ``b_line_rule`` (see "The B line rule")
+     - no answer (exit 2): no relation between the registers found in 821 s on one thread, nor in 1677 s on three
+   * - 12
+     - ``~write`` stuck at 1 at ``A_REN`` of the decision table (``sram_256x16``, every lane)
+     - ports of ``fusion_engine``, decision tables read as logic
+     - no answer (exit 2): no relation between the registers found in 724 s on one thread, nor in 1226 s on three
+   * - 108
+     - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
+     - ports of ``fusion_engine``, decision tables read as logic
+     - no answer (exit 2): no relation between the registers found in 719 s on one thread, and no answer in 1489 s on
+       three with registers without a reset powering up apart
 
-Mutant 105 is therefore no longer a survivor. The checker compares the pins of the macros in every cycle, as outputs
-of the design, so the refutation of 108 is at a macro pin and not at a port, and a mutant that changes a macro pin
-only while the macro's output is unused, as 12 does, can't be proved equal at the top. The other three mutants stay
-alive and are listed in ``tb/pending``. The reasons below hold them equivalent at the ports under the stimulus that
-the specification allows, so no run that keeps to that stimulus can tell them from the RTL.
+Compared with the decision tables as boxes, the top-level comparisons of 12 and 108 no longer stop at a macro pin.
+108 had been refuted at ``A_ADDR[0]`` of a decision table, which the lane drives from ``joint3`` only in lookup
+cycles, with a trace that the checker marked incomplete.
+
+Each self-test gives the checker a mutation that shows at the unit's ports, which must be refuted (exit 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Self-test
+     - Unit
+     - Result
+   * - ``mutant_unmasked_b_word``: ``b_word_valid`` without its ``b_taken`` mask
+     - ``input_stage``
+     - refuted at ``b_word_valid`` in under a second
+   * - ``mutant_table_never_read``: ``A_REN`` of the decision table held at 0
+     - ``lane``, decision table read as logic
+     - refuted at ``pix_class[1]`` in 12 s, so the model's read path is compared
+   * - ``mutant_window_choice_early``: the window chosen 4 cycles after the slot instead of 5
+     - ``b_line_rule``
+     - refuted at ``window_miss`` in 2 s, so a line that begins 4 cycles after the slot passes the rule
+
+Why the survivors need input rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three survivors change the outputs only for inputs that the interface specification excludes. None of them
+can therefore be killed by a run of the bench, and none is equivalent at any unit for unconstrained inputs. Two
+runs of a variant of the testbench, with a test added for the purpose and kept out of the project because the
+stimulus breaks the specification and fails on the RTL as well, showed a difference at ``out_data`` for 12 and
+108:
+
+- Mutant 12, with ``A_HEIGHT`` set to 2 while the frame delivers 6 rows: the frame ends after row 1, so the later
+  rows are looked up outside a frame, and ``TABLE`` writes are accepted while they are. A write in a lookup cycle
+  also drives the written word onto the table's output, and 3 of the 96 output groups differ in their classes.
+- Mutant 108, with the first line period after a frame's last row shortened to 10 cycles: the next slot comes
+  within the resampler's start delay of 15 cycles, after the A line delay has read the row's first pair but
+  before the resampler has started the row's groups. Those A groups are output beside ``lane_b`` of the idle filter
+  pipeline, which the mutant has kept running, and 10 of the 186 output groups differ.
+
+For each survivor the reasons below hold the designs equal at the ports under the stimulus that the specification
+allows.
 
 ``b_de_stage`` never reset
    Without its reset the flop keeps sampling ``b_de_q``, which the reset holds at 0, so it is 0 from the first
@@ -328,15 +366,19 @@ the specification allows, so no run that keeps to that stimulus can tell them fr
    The enable is the OR of the seven stage flags, one for each register stage from the tap select to ``lane_b``, so
    every group that enters the filter is clocked through to ``lane_b`` with the gate as designed. With the gate
    always open the pipeline also runs between rows and recomputes the last group, but those values reach
-   ``lane_b`` only in cycles without a valid pixel. The lanes count, look up and output a pixel only when it is
-   valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves power.
+   ``lane_b`` only in cycles without a valid pixel, as long as successive slots are further apart than a row's
+   length plus the resampler's start delay of 15 cycles, which holds when every output period has room for its
+   row and the horizontal blanking. The lanes count, look
+   up and output a pixel only when it is valid, and ``out_data`` is 0 outside ``out_de``. The gate only saves
+   power.
 
 ``~write`` stuck at 1 at ``A_REN``
    A write then also drives the written word onto the macro's output instead of leaving the last read word there.
    The lane uses the macro output only two cycles after a read of its own, for the class of a pixel and for an AHB
    read, and a write in the cycle after a read reaches the capture register one cycle too late to matter. A read
    and a write never fall in the same cycle, because builds and ``TABLE`` transfers take place only while no output
-   frame is in progress and an accepted transfer meets no builder access.
+   frame is in progress, an accepted transfer meets no builder access, and every lookup falls between the frame
+   start and the frame end, which holds when a frame delivers exactly ``A_HEIGHT`` rows.
 
 ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source``
    ``tap_source`` then follows the live or the held window in every cycle instead of being taken 5 cycles after the
@@ -349,6 +391,35 @@ the specification allows, so no run that keeps to that stimulus can tell them fr
    replaced line, so a difference needs a row that takes the replaced line as its nearest line, which the
    specification excludes for lines of the next frame. A line of the row's own frame that begins that late is
    missed by the RTL itself (``own_line_late`` under "Open items").
+
+The B line rule
+~~~~~~~~~~~~~~~
+
+For mutant 2 the rule is built into a wrapper, ``tests/cases/b_line_rule.sv``, which both designs share. It holds
+the B line store and the vertical filter, the only reader of ``tap_samples``, and it passes ``v_word`` out only
+with ``v_valid``, because the horizontal resampler writes a vertical word into its buffer only then. Its other
+outputs are ``row_phase``, ``window_miss``, ``v_valid`` and ``v_index``. The four line buffers stay boxes, whose
+pins the mutation does not change. The wrapper filters the inputs of the line store so that the following holds,
+which is what the proof assumes:
+
+- A B line whose first word comes 5 or more cycles after the slot of its line period (``b_word_valid`` against
+  ``slot``, both at the input stage's second register) is dropped whole.
+- From a slot until 8 cycles after the row's last read (slot_length + 14 cycles after the slot), no further slot
+  and no line start reaches the line store, and ``B_HEIGHT`` keeps the value that it had at the slot.
+
+At the top the first rule is the word timing of "The lead of channel B" where the line period's own ``a_de``
+offset equals that of the row being output, which holds within a frame. The second follows from the least
+horizontal blanking for a period with an A row, whose ``a_de`` has the row's offset and length and falls 40 cycles
+before the next period. For a period without an A row the specification gives no least length, and the rule needs
+the output row's offset plus its length plus 15 cycles. ``B_HEIGHT`` must not change during a frame. Equivalence
+at the wrapper's ports then gives equivalence at the top, because ``row_phase``, ``window_miss`` and the vertical
+words under ``v_valid`` are all that the rest of the design takes from the two units.
+
+The checker found no relation between the registers of the two designs within its budget. The goals that stay
+open are the eight bits of ``tap_source``, which are false under the relation that it found in a state that no run
+reaches, so the proof needs an invariant that ties the mutant's ``tap_source`` to the window choice during a row's
+reads. A random simulation of the wrapper around either design (3 seeds of 200,000 cycles each, with slots, line
+starts and B words at random) gave the same vertical words.
 
 Planted faults
 --------------
@@ -426,6 +497,13 @@ In ``own_line_late`` the line begins after the window of the last row is chosen,
 still being written, so some resampled values are wrong. Both runs pass when the line's words are timed by the
 offset of its own frame, which is what the RTL expects. The specification must say which offset times such a line.
 Both runs are listed in ``tb/pending``.
+
+Mutants 2, 12 and 108 stay alive and are listed in ``tb/pending``. No run of the bench can kill them, and their
+proofs need the input rules of "Why the survivors need input rules" and "The B line rule". The proof of mutant 2
+under its rule gave no answer, and the rules for 12 and 108 (frames of exactly ``A_HEIGHT`` rows, output periods
+with room for their rows) concern the whole pixel path and were not put into a wrapper. The specification gives no
+least length for a line period without an A row, which both the B line rule and mutant 108 rely on, and it must
+say so.
 
 Respin revision
 ---------------
