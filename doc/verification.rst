@@ -303,7 +303,8 @@ the run time stand in ``verdict.txt`` beside the target, or in ``result.txt`` wh
    * - 2
      - ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
      - ports of ``b_line_rule`` (see "The B line rule")
-     - no answer (exit 2): no relation between the registers found in 821 s on one thread, nor in 1677 s on three
+     - no answer (exit 2): no relation between the registers found in 1364 s on two threads, nor in 1677 s on
+       three, and no run found in which the designs part
    * - 12
      - ``~write`` stuck at 1 at ``A_REN`` of the decision table (``sram_256x16``, every lane)
      - ports of ``fusion_engine``, decision tables read as logic
