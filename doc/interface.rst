@@ -139,6 +139,9 @@ Channel A
 - The rows of a frame occupy consecutive line periods. After the last row at least two line periods without
   ``a_de`` follow before the next frame's row 0, and ``a_hsync`` keeps marking line periods through vertical
   blanking.
+- A line period without ``a_de`` that follows a frame lasts at least that frame's ``a_de`` offset plus ``A_WIDTH``
+  plus 40 cycles, as a row's period does, because the output replays the frame's last two rows in the first two
+  such periods (see "Output").
 - ``a_vsync`` is 0 in every row.
 
 Channel B
