@@ -181,7 +181,7 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 1.70
      - `R18 <r13_freeze_and_closure.rst>`_
    * - R19
-     - make signoff and make release from a clean checkout; release 1.0
+     - make signoff and make release from a clean checkout, release bars passed
      - +0.173 (sign-off)
      - 0
      - +0.040 (sign-off)

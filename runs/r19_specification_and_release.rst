@@ -60,9 +60,10 @@ the kit's extra DRC rules at this size, as the sign-off command does for every r
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS fusion_engine: 31 passed; not applicable: frozen, rebuilt, levels
 
-Release 1.0 is taken from commit ee0be05 on these two runs. The extra rules ran once on the same layout (R16, its
-DEF equal to R19's after the header) and found nothing. The rows that ``tb/pending`` still holds are the
-project's own items and are not among the release bars of the sign-off command, which judges only its own
-checks. They are listed under "Open items" in the README.
+The extra rules ran once on the same layout (R16, its DEF equal to R19's after the header) and found nothing.
+The rows that ``tb/pending`` still holds are the project's own items and are not among the release bars of the
+sign-off command, which judges only its own checks. They are listed under "Open items" in the README. Release
+1.0 is taken from the next run, R20, on the sources with the specification's corrections and the mutant proof
+set-ups, which change no design, flow, constraint or bench file.
 
 The picture is R19's routed layout (``runs/images/r19_routed.png``).
