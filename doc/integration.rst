@@ -184,10 +184,13 @@ gives it in full, with the formulas.
   that is A row m's own period, and at r = 2 it is two periods early, a lead of 2r - 2 line periods. Lines 0 to 2
   come in distinct periods, the last no later than the output period of row 0.
 - Word w of a B line arrives between cycle o + floor(w * 65536 / ``STEP_X``) and 4 cycles later, where o is the
-  cycle in which ``a_de`` rises in that period.
+  cycle in which ``a_de`` rises in that period. In a period without an A row, o is the period start plus the
+  ``a_de`` offset of the line's own frame.
 - ``a_de`` rises at least 4 cycles after its line period starts and falls at least 40 cycles before the next one,
   at the same offset in every row of a frame.
 - Vertical blanking on A lasts at least two line periods, since the last two output rows of a frame leave then.
+  Each blanking period after a frame is at least as long as that frame's rows need: the ``a_de`` offset plus
+  ``A_WIDTH`` plus 40 cycles.
 - A B frame whose ``b_vsync`` rises while A has no frame in progress belongs to the next A frame.
 
 The output is A's raster delayed by two line periods and 32 cycles, with one pixel per lane per cycle of
