@@ -271,6 +271,18 @@ antenna-strict: $(ANTENNA_DIR)/strict.drc $(FINAL_DIR)/$(DESIGN).gds
 		-rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb > $(ANTENNA_DIR)/strict.log 2>&1
 	$(PYTHON_EXE) scripts/count_markers.py $(ANTENNA_DIR)/strict.lyrdb | tee $(ANTENNA_DIR)/strict.txt
 
+# The kit's density rules, which the sign-off configuration leaves out: the block carries no metal
+# fill, so they are run on their own, outside CI (about 15 minutes), to measure what the fill must add.
+DENSITY_DIR := $(BUILD)/density
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+density: $(FINAL_DIR)/$(DESIGN).gds
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	-$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $<) --topcell=$(DESIGN) --density_only --density_thr=2 \
+		--run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/density.log 2>&1
+	$(PYTHON_EXE) scripts/count_markers.py $(DENSITY_DIR)/$(DESIGN)_$(DESIGN)_density.lyrdb | tee $(DENSITY_DIR)/density.txt
+
 # one marker put into the report must fail the count
 antenna-strict-selftest: $(ANTENNA_DIR)/strict.lyrdb
 	sed "0,/<items>/s//<items><item><category>'Ant.b_Metal3'<\/category><cell>$(DESIGN)<\/cell><\/item>/" $< > $(ANTENNA_DIR)/marked.lyrdb
