@@ -189,3 +189,12 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.70
      - `R19 <r19_specification_and_release.rst>`_
+   * - R20
+     - make signoff and make release from a clean checkout; release 1.0
+     - +0.173 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R20 <r19_specification_and_release.rst>`_
