@@ -293,3 +293,4 @@ antenna-strict-selftest: $(ANTENNA_DIR)/strict.lyrdb
 include tests/review.mk
 include tests/mutants.mk
 include tests/bench_extra.mk
+include tests/formal/formal.mk

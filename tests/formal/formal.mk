@@ -1,0 +1,31 @@
+# proofs by k-induction in the model checker, where the equivalence checker gave no answer. Each
+# proof is a folder in tests/formal with a proof.sby and its harness. PATCH names a mutant whose
+# patched copy of the RTL is read beside the RTL, with every module renamed by the suffix _mutant
+# (in mutant/), WRAP adds files such as an input-rule wrapper to both designs, TASK picks a task of the .sby file, and EXPECT is the status that the proof must end
+# with: PASS, or FAIL for a self-test that must find a counterexample.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_PROOFS :=
+FORMAL_SELFTESTS :=
+
+include $(wildcard tests/formal/*/proof.mk)
+
+.PHONY: formal-proofs formal-proofs-selftest
+
+formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOFS)))
+
+formal-proofs-selftest: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_SELFTESTS)))
+
+.SECONDEXPANSION:
+$(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_$$*) $$(WRAP_$$*) $(RTL_FILES) $(wildcard tests/formal/models/*) tests/formal/rename_modules.py
+	rm -rf $(FORMAL_DIR)/$*
+	mkdir -p $(FORMAL_DIR)/$*/src
+	cp -r rtl $(FORMAL_DIR)/$*/src/rtl
+	cp tests/formal/models/* tests/formal/$(FOLDER_$*)/* $(WRAP_$*) $(FORMAL_DIR)/$*/src/
+	$(if $(PATCH_$*),mkdir -p $(FORMAL_DIR)/$*/mutated && cp -r rtl $(FORMAL_DIR)/$*/mutated/ \
+		&& patch -s -p1 -d $(FORMAL_DIR)/$*/mutated < $(PATCH_$*) \
+		&& $(PYTHON_EXE) tests/formal/rename_modules.py --suffix _mutant -o $(FORMAL_DIR)/$*/src/mutant \
+		$(FORMAL_DIR)/$*/mutated/rtl/*.sv $(WRAP_$*) > $(FORMAL_DIR)/$*/rename.log)
+	cd $(FORMAL_DIR)/$*/src && { start=$$(date +%s); sby -f -d ../run proof.sby $(TASK_$*) > ../sby.log 2>&1; \
+		status=$$(head -n 1 ../run/status 2>/dev/null | cut -d' ' -f1); \
+		echo "status $${status:-none}, expected $(EXPECT_$*), $$(( $$(date +%s) - start )) s" | tee ../verdict.txt; \
+		test "$$status" = "$(EXPECT_$*)" && mv ../verdict.txt ../result.txt; }
