@@ -1,27 +1,34 @@
 # proofs by k-induction in the model checker, where the equivalence checker gave no answer. Each
 # proof is a folder in tests/formal with a proof.sby and its harness. PATCH names a mutant whose
 # patched copy of the RTL is read beside the RTL, with every module renamed by the suffix _mutant
-# (in mutant/), WRAP adds files such as an input-rule wrapper to both designs, TASK picks a task of the .sby file, and EXPECT is the status that the proof must end
-# with: PASS, or FAIL for a self-test that must find a counterexample.
+# (in mutant/), WRAP adds files such as an input-rule wrapper to both designs, TASK picks a task of
+# the .sby file, and EXPECT is the status that the proof must end with: PASS, or FAIL for a
+# self-test that must find a counterexample. FORMAL_RTL and FORMAL_DIR take the proofs to another
+# copy of the RTL, such as the respin's.
 FORMAL_DIR := $(BUILD)/formal
+FORMAL_RTL := rtl
 FORMAL_PROOFS :=
 FORMAL_SELFTESTS :=
 
 include $(wildcard tests/formal/*/proof.mk)
 
-.PHONY: formal-proofs formal-proofs-selftest
+.PHONY: formal-proofs formal-proofs-selftest respin-formal-proofs
 
 formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOFS)))
 
 formal-proofs-selftest: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_SELFTESTS)))
 
+# the same proofs on the respin's patched RTL
+respin-formal-proofs: respin-src
+	$(MAKE) --no-print-directory formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
+
 .SECONDEXPANSION:
-$(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_$$*) $$(WRAP_$$*) $(RTL_FILES) $(wildcard tests/formal/models/*) tests/formal/rename_modules.py
+$(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_$$*) $$(WRAP_$$*) $$(wildcard $$(FORMAL_RTL)/*.sv) $(wildcard tests/formal/models/*) tests/formal/rename_modules.py
 	rm -rf $(FORMAL_DIR)/$*
 	mkdir -p $(FORMAL_DIR)/$*/src
-	cp -r rtl $(FORMAL_DIR)/$*/src/rtl
+	cp -r $(FORMAL_RTL)/. $(FORMAL_DIR)/$*/src/rtl
 	cp tests/formal/models/* tests/formal/$(FOLDER_$*)/* $(WRAP_$*) $(FORMAL_DIR)/$*/src/
-	$(if $(PATCH_$*),mkdir -p $(FORMAL_DIR)/$*/mutated && cp -r rtl $(FORMAL_DIR)/$*/mutated/ \
+	$(if $(PATCH_$*),mkdir -p $(FORMAL_DIR)/$*/mutated/rtl && cp -r $(FORMAL_RTL)/. $(FORMAL_DIR)/$*/mutated/rtl \
 		&& patch -s -p1 -d $(FORMAL_DIR)/$*/mutated < $(PATCH_$*) \
 		&& $(PYTHON_EXE) tests/formal/rename_modules.py --suffix _mutant -o $(FORMAL_DIR)/$*/src/mutant \
 		$(FORMAL_DIR)/$*/mutated/rtl/*.sv $(WRAP_$*) > $(FORMAL_DIR)/$*/rename.log)
