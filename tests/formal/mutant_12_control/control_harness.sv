@@ -242,8 +242,26 @@ module control_harness (
   end
 `endif
 
-  // register bridge: a request comes only after the previous one has been answered with reg_done
-  // or the pixel domain has been reset
+  // register bridge: a request comes at least seven cycles after the one before, or after a
+  // pixel reset (bridge proof); the control registers have answered by then
+  logic [2:0] since_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_request <= 3'd7;
+    end else if (reg_req) begin
+      since_request <= 3'd1;
+    end else if (since_request != 3'd7) begin
+      since_request <= since_request + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (reg_req) begin
+      assume (since_request == 3'd7);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 1'b0;
@@ -253,8 +271,26 @@ module control_harness (
   end
 
   always_comb begin
-    if (outstanding) begin
-      assume (!reg_req);
+    if (started && rst_n) begin
+      assert (!(reg_req && outstanding));
+      if (outstanding) begin
+        assert (since_request != 3'd7);
+      end
+      if (u_control_registers.execute) begin
+        assert (since_request == 3'd1);
+      end
+      if (u_control_registers.memory_request || u_control_registers.coef_read) begin
+        assert (since_request == 3'd2);
+      end
+      if (|mem_read || |mem_write || u_control_registers.coef_capture) begin
+        assert (since_request == 3'd3);
+      end
+      if (u_control_registers.memory_wait) begin
+        assert (since_request == 3'd4);
+      end
+      if (u_control_registers.memory_capture) begin
+        assert (since_request == 3'd5);
+      end
     end
   end
 
