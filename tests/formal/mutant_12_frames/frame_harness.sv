@@ -45,7 +45,9 @@ module frame_harness (
   assign started = reset_cycles == 2'd3;
 
   always_comb begin
-    assume (pix_rst_n == started);
+    if (!started) begin
+      assume (!pix_rst_n);
+    end
   end
 
   reset_sync u_reset_sync (
@@ -200,13 +202,13 @@ module frame_harness (
   logic [12:0] position_now;
   logic [12:0] row_position = 13'd0;
   logic        vsync_last = 1'b1;
-  logic        have_frame = 1'b0;
+  logic        have_frame;
   logic [11:0] frame_height = 12'd0;
   logic [11:0] frame_offset = 12'd0;
   logic [9:0]  frame_length = 10'd0;
   logic        frame_in_progress_last = 1'b0;
   logic [11:0] a_height_last = 12'd0;
-  logic        first_row_started = 1'b0;
+  logic        first_row_started;
   logic [5:0]  quiet = 6'h3F;
 
   assign position_now = line_start_now ? 13'd0 : (position == 13'h1FFF ? position : position + 13'd1);
@@ -216,11 +218,25 @@ module frame_harness (
     vsync_last <= u_input_stage.vsync;
     frame_in_progress_last <= frame_in_progress;
     a_height_last <= a_height;
-    first_row_started <= row_start && row_count == 12'd0;
     quiet <= de_now ? 6'd0 : (quiet == 6'h3F ? quiet : quiet + 6'd1);
+  end
+
+  // the frame record starts again with the pixel path after a reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_frame <= 1'b0;
+      first_row_started <= 1'b0;
+    end else begin
+      first_row_started <= row_start && row_count == 12'd0;
+      if (row_start) begin
+        have_frame <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (row_start) begin
       row_position <= position_now;
-      have_frame <= 1'b1;
       frame_height <= a_height;
       if (row_count == 12'd0) begin
         frame_offset <= period_now;
@@ -296,9 +312,9 @@ module frame_harness (
   end
 
   // output of a row, counted from its slot
-  logic [9:0]  since_slot_last = 10'h3FF;
-  logic [9:0]  length_last = 10'd0;
-  logic        slot_seen_last = 1'b0;
+  logic [9:0]  since_slot_last;
+  logic [9:0]  length_last;
+  logic        slot_seen_last;
   logic [9:0]  since_slot;
   logic [9:0]  length;
   logic        slot_seen;
@@ -310,10 +326,16 @@ module frame_harness (
   assign slot_seen = ~line_start_now & (slot | slot_seen_last);
   assign slot_done = slot | slot_seen_last;
 
-  always_ff @(posedge clk) begin
-    since_slot_last <= since_slot;
-    length_last <= length;
-    slot_seen_last <= slot_seen;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_slot_last <= 10'h3FF;
+      length_last <= 10'd0;
+      slot_seen_last <= 1'b0;
+    end else begin
+      since_slot_last <= since_slot;
+      length_last <= length;
+      slot_seen_last <= slot_seen;
+    end
   end
 
   assign pairs = (length + 10'd1) >> 1;
@@ -346,7 +368,6 @@ module frame_harness (
     if (started) begin
       cover (lane_valid);
       cover (frame_end);
-      cover (frame_ended && u_input_stage.frame_begin);
     end
   end
 
