@@ -359,6 +359,7 @@ module control_harness (
       assert (!(build_table_write && u_lane.lookup[3]));
       assert (!(mem_table && (|mem_write) && u_lane.lookup[3]));
       assert (!(build_table_write && mem_table && (|mem_read)));
+      assert ((mem_read & mem_write) == '0);
     end
   end
 
