@@ -355,6 +355,35 @@ module frame_harness (
     end
   end
 
+  // reachability run: a fixed input sequence of line periods of 50 cycles, A_HEIGHT set to 1, a
+  // frame start in period 1 and 5, one row of two groups in period 2 and 6
+`ifdef REACH
+  logic [8:0] cycle = 9'd0;
+  logic [5:0] phase;
+  logic [2:0] period;
+
+  always_ff @(posedge clk) begin
+    if (cycle != 9'h1FF) begin
+      cycle <= cycle + 9'd1;
+    end
+  end
+
+  assign phase = 6'(cycle % 50);
+  assign period = 3'(cycle / 50);
+
+  always_comb begin
+    assume (a_hsync == (phase == 6'd0));
+    assume (a_vsync == (period == 3'd1 || period == 3'd5));
+    assume (a_de == ((period == 3'd2 || period == 3'd6) && (phase == 6'd4 || phase == 6'd5)));
+    assume (reg_req == (cycle == 9'd10));
+    assume (reg_write && reg_addr == 16'h0014 && reg_wdata == 32'd1);
+    assume (!build_busy && loops_empty);
+    if (started) begin
+      assume (pix_rst_n);
+    end
+  end
+`endif
+
   // reachability: a pixel of the first frame, its end, and the start of the next frame
   logic frame_ended = 1'b0;
 
@@ -368,6 +397,7 @@ module frame_harness (
     if (started) begin
       cover (lane_valid);
       cover (frame_end);
+      cover (frame_ended && u_input_stage.frame_begin);
     end
   end
 
