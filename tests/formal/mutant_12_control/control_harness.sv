@@ -59,10 +59,6 @@ module control_harness (
   logic [7:0]   build_table_addr;
   logic [15:0]  build_table_data;
 
-  logic [3:0]   pix_class;
-  logic         loop_empty;
-  logic [31:0]  lane_build_data;
-  logic [31:0]  lane_mem_data;
 
   logic         outstanding = 1'b0;
   logic [LANES-1:0] read_past1 = '0;
@@ -204,36 +200,67 @@ module control_harness (
     .build_table_data  (build_table_data)
   );
 
-  // every lane runs the same lookup pipeline from the same inputs, so one stands for all
-  lane #(
-    .LANE (0)
-  ) u_lane (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .sync_rst_n        (sync_rst_n),
-    .test_mode         (1'b0),
-    .pix_valid         (lane_valid),
-    .pix_a             (lane_a),
-    .pix_b             (lane_b),
-    .count_enable      (frame_count),
-    .class_zero        (frame_class_zero),
-    .pix_class         (pix_class),
-    .loop_empty        (loop_empty),
-    .build_read        (build_read),
-    .build_read_addr   (build_read_addr),
-    .build_read_data   (lane_build_data),
-    .build_clear_write (build_clear_write),
-    .build_clear_addr  (build_clear_addr),
-    .build_table_write (build_table_write),
-    .build_table_addr  (build_table_addr),
-    .build_table_data  (build_table_data),
-    .mem_read          (mem_read[0]),
-    .mem_write         (mem_write[0]),
-    .mem_table         (mem_table),
-    .mem_addr          (mem_addr),
-    .mem_wdata         (mem_wdata),
-    .mem_rdata         (lane_mem_data)
-  );
+  for (genvar index = 0; index < LANES; index++) begin : g_lane
+    logic [3:0]  pix_class;
+    logic        loop_empty;
+    logic [31:0] build_data;
+    logic [31:0] mem_data;
+
+    lane #(
+      .LANE (index)
+    ) u_lane (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .sync_rst_n        (sync_rst_n),
+      .test_mode         (1'b0),
+      .pix_valid         (lane_valid),
+      .pix_a             (lane_a),
+      .pix_b             (lane_b),
+      .count_enable      (frame_count),
+      .class_zero        (frame_class_zero),
+      .pix_class         (pix_class),
+      .loop_empty        (loop_empty),
+      .build_read        (build_read),
+      .build_read_addr   (build_read_addr),
+      .build_read_data   (build_data),
+      .build_clear_write (build_clear_write),
+      .build_clear_addr  (build_clear_addr),
+      .build_table_write (build_table_write),
+      .build_table_addr  (build_table_addr),
+      .build_table_data  (build_table_data),
+      .mem_read          (mem_read[index]),
+      .mem_write         (mem_write[index]),
+      .mem_table         (mem_table),
+      .mem_addr          (mem_addr),
+      .mem_wdata         (mem_wdata),
+      .mem_rdata         (mem_data)
+    );
+
+    // invariants: lookups only while no build can write
+    always_comb begin
+      if (started) begin
+        assert ((u_lane.lookup & ~u_lane.valid) == 5'd0);
+`ifndef FRAME_RULE_DROPPED
+        if (u_lane.lookup[1] || u_lane.lookup[2]) begin
+          assert (!build_busy);
+        end
+        if (u_lane.lookup[1]) begin
+          assert (!build_start);
+        end
+`endif
+      end
+    end
+
+    // the rule of the lane proof
+    always_comb begin
+      if (started) begin
+        assert (!(build_table_write && u_lane.lookup[3]));
+        assert (!(mem_table && mem_write[index] && u_lane.lookup[3]));
+        assert (!(build_table_write && mem_table && mem_read[index]));
+        assert (!(mem_read[index] && mem_write[index]));
+      end
+    end
+  end
 
   // pixel path: a valid pixel only inside an output frame
 `ifndef FRAME_RULE_DROPPED
@@ -303,15 +330,6 @@ module control_harness (
       if (u_control_registers.frame_active && !frame_class_zero) begin
         assert (!build_start && !build_busy);
       end
-      assert ((u_lane.lookup & ~u_lane.valid) == 5'd0);
-`ifndef FRAME_RULE_DROPPED
-      if (u_lane.lookup[1] || u_lane.lookup[2]) begin
-        assert (!build_busy);
-      end
-      if (u_lane.lookup[1]) begin
-        assert (!build_start);
-      end
-`endif
     end
   end
 
@@ -350,16 +368,6 @@ module control_harness (
           end
         end
       end
-    end
-  end
-
-  // the rule of the lane proof
-  always_comb begin
-    if (started) begin
-      assert (!(build_table_write && u_lane.lookup[3]));
-      assert (!(mem_table && (|mem_write) && u_lane.lookup[3]));
-      assert (!(build_table_write && mem_table && (|mem_read)));
-      assert ((mem_read & mem_write) == '0);
     end
   end
 
@@ -409,9 +417,9 @@ module control_harness (
   // reachability
   always_comb begin
     if (started) begin
-      cover (u_lane.lookup[3] && !build_busy && u_control_registers.build_pending);
+      cover (g_lane[0].u_lane.lookup[3] && !build_busy && u_control_registers.build_pending);
       cover (build_table_write);
-      cover (mem_table && mem_write[0]);
+      cover (mem_table && mem_write[3]);
       cover (mem_table && u_control_registers.memory_capture);
     end
   end
