@@ -3,7 +3,8 @@
 # patched copy of the RTL is read beside the RTL, with every module renamed by the suffix _mutant
 # (in mutant/), WRAP adds files such as an input-rule wrapper to both designs, TASK picks a task of
 # the .sby file, and EXPECT is the status that the proof must end with: PASS, or FAIL for a
-# self-test that must find a counterexample. FORMAL_RTL and FORMAL_DIR take the proofs to another
+# self-test that must find a counterexample, or ERROR for a structural check whose script must
+# stop; SAYS is then a text that the log must hold. FORMAL_RTL and FORMAL_DIR take the proofs to another
 # copy of the RTL, such as the respin's.
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_RTL := rtl
@@ -35,4 +36,4 @@ $(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_
 	cd $(FORMAL_DIR)/$*/src && { start=$$(date +%s); sby -f -d ../run proof.sby $(TASK_$*) > ../sby.log 2>&1; \
 		status=$$(head -n 1 ../run/status 2>/dev/null | cut -d' ' -f1); \
 		echo "status $${status:-none}, expected $(EXPECT_$*), $$(( $$(date +%s) - start )) s" | tee ../verdict.txt; \
-		test "$$status" = "$(EXPECT_$*)" && mv ../verdict.txt ../result.txt; }
+		test "$$status" = "$(EXPECT_$*)" $(if $(SAYS_$*),&& grep -qF '$(SAYS_$*)' ../sby.log) && mv ../verdict.txt ../result.txt; }
