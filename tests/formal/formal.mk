@@ -5,7 +5,8 @@
 # the .sby file, and EXPECT is the status that the proof must end with: PASS, or FAIL for a
 # self-test that must find a counterexample, or ERROR for a structural check whose script must
 # stop; SAYS is then a text that the log must hold. FORMAL_RTL and FORMAL_DIR take the proofs to another
-# copy of the RTL, such as the respin's.
+# copy of the RTL, such as the respin's, whose files can differ: rtl.f and mutant.f list the files of
+# each design for read_slang -f, with rtl/ and mutant/ named as folders under [files].
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_RTL := rtl
 FORMAL_PROOFS :=
@@ -29,10 +30,12 @@ $(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_
 	mkdir -p $(FORMAL_DIR)/$*/src
 	cp -r $(FORMAL_RTL)/. $(FORMAL_DIR)/$*/src/rtl
 	cp tests/formal/models/* tests/formal/$(FOLDER_$*)/* $(WRAP_$*) $(FORMAL_DIR)/$*/src/
+	cd $(FORMAL_DIR)/$*/src && { ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg[.]sv$$'; } > rtl.f
 	$(if $(PATCH_$*),mkdir -p $(FORMAL_DIR)/$*/mutated/rtl && cp -r $(FORMAL_RTL)/. $(FORMAL_DIR)/$*/mutated/rtl \
 		&& patch -s -p1 -d $(FORMAL_DIR)/$*/mutated < $(PATCH_$*) \
 		&& $(PYTHON_EXE) tests/formal/rename_modules.py --suffix _mutant -o $(FORMAL_DIR)/$*/src/mutant \
-		$(FORMAL_DIR)/$*/mutated/rtl/*.sv $(WRAP_$*) > $(FORMAL_DIR)/$*/rename.log)
+		$(FORMAL_DIR)/$*/mutated/rtl/*.sv $(WRAP_$*) > $(FORMAL_DIR)/$*/rename.log \
+		&& cd $(FORMAL_DIR)/$*/src && ls mutant/*.sv > mutant.f)
 	cd $(FORMAL_DIR)/$*/src && { start=$$(date +%s); sby -f -d ../run proof.sby $(TASK_$*) > ../sby.log 2>&1; \
 		status=$$(head -n 1 ../run/status 2>/dev/null | cut -d' ' -f1); \
 		echo "status $${status:-none}, expected $(EXPECT_$*), $$(( $$(date +%s) - start )) s" | tee ../verdict.txt; \

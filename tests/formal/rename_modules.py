@@ -33,7 +33,9 @@ def main():
         # packages and other files without a module are read once, from the original
         if not DECLARATION.search(text):
             continue
-        renamed, count = pattern.subn(lambda match: match.group(1) + args.suffix, text)
+        renamed, declared = DECLARATION.subn(lambda match: match.group(0) + args.suffix, text)
+        renamed, count = pattern.subn(lambda match: match.group(1) + args.suffix, renamed)
+        count += declared
         (args.out / f"{path.stem}{args.suffix}{path.suffix}").write_text(renamed)
         print(f"{path.name}: {count} names renamed")
 
