@@ -2,7 +2,7 @@
 # The tools that the build calls, by name: a missing one fails here, before any step runs.
 set -u
 missing=0
-for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator klayout make rsync python3; do
+for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator klayout sby yosys yosys-smtbmc yices-smt2 make rsync python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing tool: $tool"
     missing=1
