@@ -307,7 +307,8 @@ the run time stand in ``verdict.txt`` beside the target, or in ``result.txt`` wh
    * - 12
      - ``~write`` stuck at 1 at ``A_REN`` of the decision table (``sram_256x16``, every lane)
      - ports of ``fusion_engine``, decision tables read as logic
-     - no answer (exit 2): no relation between the registers found in 724 s on one thread, nor in 1226 s on three
+     - no answer (exit 2): no relation between the registers found in 724 s on one thread, nor in 1226 s on three.
+       Proved by the model checker under the input rules instead (see "Proof of mutant 12")
    * - 108
      - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
      - ports of ``fusion_engine``, decision tables read as logic
@@ -421,6 +422,119 @@ open are the eight bits of ``tap_source``, which are false under the relation th
 reaches, so the proof needs an invariant that ties the mutant's ``tap_source`` to the window choice during a row's
 reads. A random simulation of the wrapper around either design (3 seeds of 200,000 cycles each, with slots, line
 starts and B words at random) gave the same vertical words.
+
+Proof of mutant 12
+~~~~~~~~~~~~~~~~~~
+
+Where the equivalence checker gave no answer, the open model checker (SymbiYosys with its SMT engine) proves the
+mutants by k-induction, with invariants written into each harness. The proofs are in ``tests/formal``, one
+folder each. ``make formal-proofs`` runs every proof and its reachability run, ``make formal-proofs-selftest``
+runs the self-tests, and ``make respin-formal-proofs`` runs the proofs on the respin's patched sources. Every
+design read by a proof is a copy of ``rtl/``, and a mutant's copy is the patched RTL with each module renamed
+(``tests/formal/rename_modules.py``), so that both elaborate in one harness and hierarchical references compare
+their registers. The clock gates are a latch model of the kit's cell, and the SRAM macros are the harnesses' own
+models.
+
+Mutant 12 holds ``A_REN`` of every decision table at 1, so that a write also loads the macro's output register
+with the written word. It is proved equal to the RTL at the ports of ``fusion_engine`` for every input sequence
+that keeps the rules listed below, by five proofs that compose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - Proof
+     - Units
+     - Proves
+     - Assumes
+   * - ``mutant_12_cone``
+     - ``fusion_engine``
+     - the decision tables' outputs reach only ``pix_class`` of each lane, ``reg_rdata``, ``out_data`` and
+       ``ahb_hrdata``
+     - nothing
+   * - ``mutant_12_lane``
+     - ``lane`` beside its mutant
+     - ``pix_class``, ``loop_empty`` and ``build_read_data`` equal in every cycle, ``mem_rdata`` equal two
+       cycles after a read of the lane while ``mem_table`` is unchanged
+     - no table write in a cycle with a lookup (``lookup[3]``) or a ``TABLE`` read
+   * - ``mutant_12_control``
+     - register bridge, control registers, table builder, four lanes
+     - the rule of ``mutant_12_lane`` in every lane, and the capture of a ``TABLE`` read into ``reg_rdata`` two
+       cycles after it, from the lane that it read
+     - a valid pixel only while an output frame is in progress, and a register request at least 7 cycles after
+       the one before or after a pixel reset
+   * - ``mutant_12_frames``
+     - input stage, A line delay, output stage, control registers
+     - a valid pixel only while an output frame is in progress (``frame_active``)
+     - the channel A and register rules below
+   * - ``mutant_12_bridge``
+     - register bridge and both reset synchronizers
+     - a register request at least 7 pixel cycles after the one before or after a pixel reset, also across
+       fabric resets
+     - two or more rising edges of ``pix_clk`` between two of ``fab_clk``
+
+The cone check leaves every other register, every macro pin but ``A_REN`` and every other port the same in both
+designs, so the lanes get the same inputs. Under the rule the lanes give the same classes, so ``out_data``
+agrees, and ``reg_rdata`` takes ``mem_rdata`` only in the cycle in which the lanes agree on it, so
+``ahb_hrdata`` agrees. The control proof derives the rule from the properties of the frame and bridge proofs,
+and the logic that decides the rule lies outside the tables' fan-out, so it is the same in the mutant. Each
+harness wires its units as ``fusion_engine`` does, which was read from the RTL and is not checked by a tool.
+
+In the lane proof the decision table's output register follows the PDK's behavioural model: a read loads it, a
+write with ``A_REN`` loads it with the written word, and otherwise it holds. Each array is a free word that both
+designs share while the proof shows that their macro pins (enable, and under it write, address and data) are
+equal. Elsewhere the macros are boxes with free outputs. The pixel reset is free after the first one in every
+part, and the fabric reset in the bridge and control proofs. Registers without a reset that the mutation does
+not change, such as ``reg_rdata``, power up alike in both designs, as in the equivalence checks above.
+
+The rules come from the interface specification:
+
+- "Channel A". ``a_vsync`` changes only at a period start and is 0 in rows. ``a_de`` rises 4 or more cycles
+  after the period start and falls 40 or more cycles before the next one. A frame has exactly ``A_HEIGHT`` rows
+  in consecutive periods, and the next frame's row 0 comes after two periods without ``a_de``. Every period
+  without ``a_de`` after a frame lasts at least the frame's offset plus ``A_WIDTH`` plus 40 cycles.
+- "The lead of channel B". All rows of a frame have the same offset.
+- "Registers". ``A_WIDTH`` is 1 to 512, and ``A_WIDTH`` and ``A_HEIGHT`` change only while no output frame is
+  in progress.
+- "Ports". ``pix_clk`` runs at 128 MHz and ``fab_clk`` at 50 MHz, so every ``fab_clk`` period holds at least
+  two rising edges of ``pix_clk``.
+
+The rules are checked two cycles behind the ports, at the input stage's second register, and only for rows that
+the design takes, which makes them weaker than the specification. Values out of range, a clock ratio below 2,
+``test_mode`` and other values of ``LANES`` are not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method
+     - Time
+     - Self-test, result
+   * - ``mutant_12_cone``
+     - selection of the flattened design's fan-out
+     - 5 s
+     - ``reg_rdata`` left out of the allowed registers: the check stops
+   * - ``mutant_12_lane``
+     - k-induction, 6 cycles
+     - 3 s
+     - a write may meet a lookup: fails at ``pix_class``
+   * - ``mutant_12_control``
+     - k-induction, 8 cycles
+     - 3 s
+     - a valid pixel may come outside a frame: a ``TABLE`` write meets a lookup
+   * - ``mutant_12_frames``
+     - k-induction, 8 cycles
+     - 69 s
+     - more rows than ``A_HEIGHT`` and periods of any length: a valid pixel outside a frame
+   * - ``mutant_12_bridge``
+     - k-induction, 20 pixel cycles
+     - 2 s
+     - a fabric clock of any speed: two requests 6 or fewer cycles apart
+
+Each proof but the cone check has a reachability run, which must reach its cover points. The lane's shows a
+lookup whose macro outputs differ between the designs after a write in the cycle after the read, so the mutation
+is active under the rule. The times are those of one ``make -j4 formal-proofs formal-proofs-selftest`` (71 s
+in all). The same proofs pass on the respin's sources (80 s).
 
 Planted faults
 --------------
