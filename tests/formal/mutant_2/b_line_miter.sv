@@ -151,7 +151,6 @@ module b_line_miter (
       assume (gold.u_vertical_filter.g_lane[lane].u_filter.result == gate.u_vertical_filter.g_lane[lane].u_filter.result);
     end
   end
-`endif
 
   always_comb begin
     if (gold.u_vertical_filter.u_filter_gate.enable) begin
@@ -159,6 +158,7 @@ module b_line_miter (
       assert (gold.u_vertical_filter.coefficients == gate.u_vertical_filter.coefficients);
     end
   end
+`endif
 
   // every register of the two designs but tap_source and tap_samples
   logic registers_equal;
@@ -467,6 +467,7 @@ module b_line_miter (
   end
 
 `ifndef ROW_PROOF
+`ifndef GOALS_ONLY
   always_comb begin
     assert (registers_equal);
 
@@ -481,6 +482,7 @@ module b_line_miter (
       assert (`GATE_STORE.tap_samples == `GOLD_STORE.tap_samples);
     end
   end
+`endif
 `endif
 `endif
 
