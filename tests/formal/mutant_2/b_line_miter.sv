@@ -42,6 +42,15 @@ module b_line_miter (
     end
   end
 
+  // a quarter on every tap makes the filter multipliers shifts for a bounded search through them
+  logic [47:0] coefficients;
+
+`ifdef FIXED_COEFFICIENTS
+  assign coefficients = {4{12'd256}};
+`else
+  assign coefficients = row_coefficients;
+`endif
+
   // the two designs
   logic [4:0]  gold_row_phase;
   logic        gold_window_miss;
@@ -75,7 +84,7 @@ module b_line_miter (
     .step_x           (step_x),
     .step_y           (step_y),
     .offset_y         (offset_y),
-    .row_coefficients (row_coefficients),
+    .row_coefficients (coefficients),
     .row_phase        (gold_row_phase),
     .window_miss      (gold_window_miss),
     .v_valid          (gold_v_valid),
@@ -104,7 +113,7 @@ module b_line_miter (
     .step_x           (step_x),
     .step_y           (step_y),
     .offset_y         (offset_y),
-    .row_coefficients (row_coefficients),
+    .row_coefficients (coefficients),
     .row_phase        (gate_row_phase),
     .window_miss      (gate_window_miss),
     .v_valid          (gate_v_valid),
@@ -475,6 +484,8 @@ module b_line_miter (
     if (settled) begin
       assert (`GATE_STORE.tap_source == `GOLD_STORE.tap_source);
     end
+    // the first tap clock of a row, 5 cycles after the slot, can load tap_samples from the mutant's new
+    // choice while the filter is idle; the next tap clock replaces them before the filter takes any
     if ((read_valid[1] || read_valid[2]) && (read_valid[2] || tap_valid || stage_valid[2:0] != 3'd0)) begin
       assert (`GATE_STORE.tap_source == `GOLD_STORE.tap_source);
     end

@@ -26,7 +26,7 @@ WRAP_mutant_2_no_late_rule := tests/cases/b_line_rule.sv
 TASK_mutant_2_no_late_rule := no_late_rule
 EXPECT_mutant_2_no_late_rule := FAIL
 
-# the early choice seen at v_word through the real filter multipliers, by hand: over 10 minutes
+# the early choice seen at v_word through the real filter multipliers, by hand (about 15 minutes)
 FOLDER_mutant_2_early_ports := mutant_2
 PATCH_mutant_2_early_ports := tests/cases/mutant_tap_source_early.patch
 WRAP_mutant_2_early_ports := tests/cases/b_line_rule.sv
