@@ -1,0 +1,8 @@
+// model of the kit's tie-high cell for the model checker
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
