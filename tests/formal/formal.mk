@@ -11,18 +11,23 @@ FORMAL_DIR := $(BUILD)/formal
 FORMAL_RTL := rtl
 FORMAL_PROOFS :=
 FORMAL_SELFTESTS :=
+FORMAL_JOBS ?= 4
 
 include $(wildcard tests/formal/*/proof.mk)
 
-.PHONY: formal-proofs formal-proofs-selftest respin-formal-proofs
+.PHONY: formal-proofs formal-proofs-selftest formal-all respin-formal-proofs
 
 formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOFS)))
 
 formal-proofs-selftest: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_SELFTESTS)))
 
+# proofs and self-tests side by side, each run on one thread
+formal-all:
+	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) formal-proofs formal-proofs-selftest
+
 # the same proofs on the respin's patched RTL
 respin-formal-proofs: respin-src
-	$(MAKE) --no-print-directory formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
+	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
 
 .SECONDEXPANSION:
 $(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_$$*) $$(WRAP_$$*) $$(wildcard $$(FORMAL_RTL)/*.sv) $(wildcard tests/formal/models/*) tests/formal/rename_modules.py
