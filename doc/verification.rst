@@ -313,7 +313,8 @@ the run time stand in ``verdict.txt`` beside the target, or in ``result.txt`` wh
      - ``u_filter_gate.enable`` stuck at 1 (``horizontal_resampler``)
      - ports of ``fusion_engine``, decision tables read as logic
      - no answer (exit 2): no relation between the registers found in 719 s on one thread, and no answer in 1489 s on
-       three with registers without a reset powering up apart
+       three with registers without a reset powering up apart. Proved by the
+       model checker under the input rules instead (see "Proof of mutant 108")
 
 Compared with the decision tables as boxes, the top-level comparisons of 12 and 108 no longer stop at a macro pin.
 108 had been refuted at ``A_ADDR[0]`` of a decision table, which the lane drives from ``joint3`` only in lookup
@@ -423,17 +424,31 @@ reaches, so the proof needs an invariant that ties the mutant's ``tap_source`` t
 reads. A random simulation of the wrapper around either design (3 seeds of 200,000 cycles each, with slots, line
 starts and B words at random) gave the same vertical words.
 
+Proofs by the model checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the equivalence checker gave no answer, the open model checker (SymbiYosys with its SMT and AIG engines)
+proves mutants 2, 12 and 108 by k-induction, with invariants written into each harness. The proofs are in
+``tests/formal``, one folder each. ``make formal-proofs`` runs every proof and its reachability run, ``make
+formal-proofs-selftest`` runs the self-tests, ``make formal-all`` runs both four at a time, and ``make
+respin-formal-proofs`` runs the proofs on the respin's patched sources. Every design read by a proof is a copy of
+``rtl/``, and a mutant's copy is the patched RTL with each module renamed (``tests/formal/rename_modules.py``), so
+that both elaborate in one harness and hierarchical references compare their registers. The clock gates are a
+latch model of the kit's cell, and the SRAM macros are the harnesses' own models. A macro whose pins the mutation
+does not change returns free data, equal in both designs, while the proof shows that both designs drive its pins
+alike. Registers without a reset that the mutation does not change power up alike in both designs, as in the
+equivalence checks above. Every proof starts from a reset, runs in functional mode (``test_mode`` at 0) and
+leaves the resets free afterwards unless its table says otherwise.
+
+Each mutant is proved for every input sequence at the top's ports that keeps the interface specification's
+rules. A proof of a unit takes the rules that its inputs keep as assumptions, and another proof shows that the
+units in front of it keep them. The joins between the parts are written out below and are not checked by a tool,
+and neither is the claim that each harness wires its units as ``fusion_engine`` does. The times in the tables
+are those of one ``make formal-all`` (8 minutes), and the proofs pass on the respin's sources too (3.3 minutes
+with four jobs).
+
 Proof of mutant 12
 ~~~~~~~~~~~~~~~~~~
-
-Where the equivalence checker gave no answer, the open model checker (SymbiYosys with its SMT engine) proves the
-mutants by k-induction, with invariants written into each harness. The proofs are in ``tests/formal``, one
-folder each. ``make formal-proofs`` runs every proof and its reachability run, ``make formal-proofs-selftest``
-runs the self-tests, and ``make respin-formal-proofs`` runs the proofs on the respin's patched sources. Every
-design read by a proof is a copy of ``rtl/``, and a mutant's copy is the patched RTL with each module renamed
-(``tests/formal/rename_modules.py``), so that both elaborate in one harness and hierarchical references compare
-their registers. The clock gates are a latch model of the kit's cell, and the SRAM macros are the harnesses' own
-models.
 
 Mutant 12 holds ``A_REN`` of every decision table at 1, so that a write also loads the macro's output register
 with the written word. It is proved equal to the RTL at the ports of ``fusion_engine`` for every input sequence
@@ -481,11 +496,9 @@ and the logic that decides the rule lies outside the tables' fan-out, so it is t
 harness wires its units as ``fusion_engine`` does, which was read from the RTL and is not checked by a tool.
 
 In the lane proof the decision table's output register follows the PDK's behavioural model: a read loads it, a
-write with ``A_REN`` loads it with the written word, and otherwise it holds. Each array is a free word that both
-designs share while the proof shows that their macro pins (enable, and under it write, address and data) are
-equal. Elsewhere the macros are boxes with free outputs. The pixel reset is free after the first one in every
-part, and the fabric reset in the bridge and control proofs. Registers without a reset that the mutation does
-not change, such as ``reg_rdata``, power up alike in both designs, as in the equivalence checks above.
+write with ``A_REN`` loads it with the written word, and otherwise it holds. Elsewhere the macros are boxes with
+free outputs. The pixel reset is free after the first one in every part, and the fabric reset in the bridge and
+control proofs. ``reg_rdata``, which has no reset, powers up alike in both designs.
 
 The rules come from the interface specification:
 
@@ -524,7 +537,7 @@ the design takes, which makes them weaker than the specification. Values out of 
      - a valid pixel may come outside a frame: a ``TABLE`` write meets a lookup
    * - ``mutant_12_frames``
      - k-induction, 8 cycles
-     - 69 s
+     - 72 s
      - more rows than ``A_HEIGHT`` and periods of any length: a valid pixel outside a frame
    * - ``mutant_12_bridge``
      - k-induction, 20 pixel cycles
@@ -533,8 +546,83 @@ the design takes, which makes them weaker than the specification. Values out of 
 
 Each proof but the cone check has a reachability run, which must reach its cover points. The lane's shows a
 lookup whose macro outputs differ between the designs after a write in the cycle after the read, so the mutation
-is active under the rule. The times are those of one ``make -j4 formal-proofs formal-proofs-selftest`` (71 s
-in all). The same proofs pass on the respin's sources (80 s).
+is active under the rule.
+
+Proof of mutant 108
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 keeps the clock gate of the horizontal resampler's filter pipeline open, so its stages and
+``lane_b`` go on changing between rows. Four parts show that ``lane_b`` differs from the RTL only in cycles
+without ``lane_valid``, and that no consumer reads it then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Proof
+     - Proves
+     - Assumes
+   * - ``mutant_108_slots``
+     - after a slot with ``slot_length`` L, the input stage gives no slot and no change of ``slot_length`` for L
+       + 31 cycles
+     - the channel A rules below
+   * - ``mutant_108_timing``
+     - ``lane_valid`` of the A line delay equals ``stage_valid[6]`` of the resampler one cycle earlier
+     - the slot spacing of ``mutant_108_slots``
+   * - ``mutant_108_data_lane0`` to ``3``
+     - in the resampler and its mutant every filter stage that holds a group is equal, so ``lane_b`` is equal in
+       each cycle after ``stage_valid[6]``
+     - nothing
+   * - ``mutant_108_output``, ``mutant_108_lane``
+     - two output stages, or two lanes, whose ``lane_b`` or ``pix_b`` differ only without a valid pixel give
+       equal outputs
+     - nothing
+
+The mutation changes only the clock of the filter pipeline, whose output ``lane_b`` reaches the lanes and the
+output stage alone, and ``lane_phase`` is clocked apart from it. The slot and timing proofs give ``lane_valid``
+only one cycle after ``stage_valid[6]``, the resampler proof makes ``lane_b`` equal then, and the consumer proofs
+finish the join. The resampler proof replaces the tap filter in both designs by five stages that carry its
+inputs. Each stage of the real filter is a fixed function of the stage before it on the same clock, so equal
+carried inputs at every enabled edge give equal results, and the multipliers stay out of the proof. The
+coefficients are one input of both designs, because the coefficient bank is not mutated and ``lane_phase`` is
+proved equal.
+
+The channel A rules of "Line periods and frames" are taken at the input stage's second register, from the third
+cycle after a reset: ``a_vsync`` rises only at a period start, ``a_de`` rises once a period, 4 or more cycles
+into it, lasts 1 to 512 cycles and falls 40 or more cycles before the next period, and the first two periods
+without ``a_de`` after a frame last at least the frame's offset plus width plus 40 cycles. A row that follows a
+row has the same offset ("The lead of channel B") and the same width, because ``A_WIDTH`` changes only while no
+output frame is in progress ("Registers"). A change of ``A_WIDTH`` during a frame, whose ``b_resampled`` and class
+values the specification leaves undefined, is not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method
+     - Time
+     - Self-test, result
+   * - ``mutant_108_slots``
+     - k-induction, 3 cycles
+     - 1 s
+     - without the length rule for periods without ``a_de``: a change of ``slot_length`` 1 cycle after a slot
+       (19 s); two slots in successive periods stay reachable under all rules (263 s)
+   * - ``mutant_108_timing``
+     - k-induction
+     - 22 s
+     - without the slot rule: fails at step 47 (2 s)
+   * - ``mutant_108_data_lane0`` to ``3``
+     - k-induction
+     - 124 to 166 s each
+     - ``lane_b`` compared in every cycle: fails at the first edge (2 s)
+   * - ``mutant_108_output``
+     - k-induction
+     - 6 s
+     - ``lane_b`` free also when valid: fails at ``out_data`` (62 s)
+   * - ``mutant_108_lane``
+     - k-induction
+     - 3 s
+     - ``pix_b`` free also when valid: fails at ``pix_class`` (1 s)
 
 Planted faults
 --------------
