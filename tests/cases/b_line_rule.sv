@@ -1,5 +1,6 @@
 module b_line_rule #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit NEXT_FRAME_LINES = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -34,7 +35,8 @@ module b_line_rule #(
 );
 
   // From a slot until 8 cycles after the row's last read, no further slot or line start and no
-  // change of B_HEIGHT reaches the line store. The guard follows the store's own read schedule.
+  // change of B_HEIGHT reaches the line store, and with NEXT_FRAME_LINES no frame start either. The
+  // guard follows the store's own read schedule.
   logic        [4:0]  slot_shift;
   logic               guard_active;
   logic        [10:0] guard_cycle;
@@ -55,6 +57,13 @@ module b_line_rule #(
   logic               first_word;
   logic               drop_word;
   logic               row_word_valid;
+
+  // late lines of another frame
+  logic        [1:0]  row_frame_id;
+  logic               row_frame_start;
+  logic               other_frame;
+  logic               replaced_needed;
+  logic               late_pass;
 
   // line store and vertical filter
   logic               row_setup;
@@ -97,7 +106,7 @@ module b_line_rule #(
   // a line whose first word comes 5 or more cycles after the slot of its period is dropped whole
   assign late = ~row_slot & period_slot & (since_slot >= 3'd5);
   assign first_word = b_word_valid & ~line_open & ~dropping;
-  assign drop_word = dropping | (first_word & late);
+  assign drop_word = dropping | (first_word & late & ~late_pass);
   assign row_word_valid = b_word_valid & ~drop_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,10 +133,45 @@ module b_line_rule #(
         if (row_word_valid) begin
           line_open <= 1'b1;
         end
-        if (first_word && late) begin
+        if (first_word && late && !late_pass) begin
           dropping <= 1'b1;
         end
       end
+    end
+  end
+
+  // with NEXT_FRAME_LINES a late line passes if the store files it under another frame than the row's
+  // and the row does not need the entry that it replaces
+  assign row_frame_start = b_frame_start & ~(NEXT_FRAME_LINES & (busy | slot));
+  assign other_frame = u_b_line_store.current_id != row_frame_id;
+
+  // The row needs the replaced entry unless its held window is empty or every tap takes its clamped
+  // line from another entry. A tap whose line falls into a gap of the window takes entry 0, which holds
+  // no line of the window, and such a tap can move when the replaced line leaves the window's range.
+  always_comb begin
+    replaced_needed = 1'b0;
+    for (int tap = 0; tap < 4; tap++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (u_b_line_store.held_source[2*tap +: 2] == 2'(entry)
+            && (u_b_line_store.snap_pointer == 2'(entry)
+                || !u_b_line_store.snap_in_window[entry]
+                || u_b_line_store.snap_line[12*entry +: 12] != u_b_line_store.u_held_window.clamped[12*tap +: 12])) begin
+          replaced_needed = 1'b1;
+        end
+      end
+    end
+    if (u_b_line_store.snap_in_window == 4'd0) begin
+      replaced_needed = 1'b0;
+    end
+  end
+
+  assign late_pass = NEXT_FRAME_LINES & other_frame & ~replaced_needed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_frame_id <= 2'd0;
+    end else if (row_slot) begin
+      row_frame_id <= slot_frame_id;
     end
   end
 
@@ -141,7 +185,7 @@ module b_line_rule #(
     .line_start    (row_line_start),
     .b_word_valid  (row_word_valid),
     .b_word        (b_word),
-    .b_frame_start (b_frame_start),
+    .b_frame_start (row_frame_start),
     .b_frame_id    (b_frame_id),
     .a_frame_start (a_frame_start),
     .a_frame_id    (a_frame_id),
