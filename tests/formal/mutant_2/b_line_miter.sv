@@ -24,6 +24,15 @@ module b_line_miter (
   `define GOLD_STORE gold.u_b_line_store
   `define GATE_STORE gate.u_b_line_store
 
+  // the invariants of the reference design alone are proved on their own, the row phases and windows
+  // (ROW_PROOF) apart from the window choice during late lines (LATE_PROOF), which assumes them
+`ifdef ROW_PROOF
+  `define STORE_PROOF
+`endif
+`ifdef LATE_PROOF
+  `define STORE_PROOF
+`endif
+
   // both resets held over the first two clock edges
   logic       initial_step = 1'b1;
   logic [1:0] edges = 2'd0;
@@ -51,7 +60,13 @@ module b_line_miter (
   assign coefficients = row_coefficients;
 `endif
 
-  // the two designs
+  // the two designs, with or without late lines of another frame
+`ifdef NEXT_FRAME_LINES
+  localparam bit NEXT_FRAME = 1'b1;
+`else
+  localparam bit NEXT_FRAME = 1'b0;
+`endif
+
   logic [4:0]  gold_row_phase;
   logic        gold_window_miss;
   logic        gold_v_valid;
@@ -63,7 +78,9 @@ module b_line_miter (
   logic [2:0]  gate_v_index;
   logic [63:0] gate_v_word;
 
-  b_line_rule gold (
+  b_line_rule #(
+    .NEXT_FRAME_LINES (NEXT_FRAME)
+  ) gold (
     .clk              (clk),
     .rst_n            (rst_n),
     .sync_rst_n       (sync_rst_n),
@@ -92,7 +109,9 @@ module b_line_miter (
     .v_word           (gold_v_word)
   );
 
-  b_line_rule_mutant gate (
+  b_line_rule_mutant #(
+    .NEXT_FRAME_LINES (NEXT_FRAME)
+  ) gate (
     .clk              (clk),
     .rst_n            (rst_n),
     .sync_rst_n       (sync_rst_n),
@@ -121,7 +140,7 @@ module b_line_miter (
     .v_word           (gate_v_word)
   );
 
-`ifndef ROW_PROOF
+`ifndef STORE_PROOF
   // ports
   always_comb begin
     assert (gold_row_phase == gate_row_phase);
@@ -186,6 +205,7 @@ module b_line_miter (
     registers_equal &= gold.period_slot == gate.period_slot;
     registers_equal &= gold.line_open == gate.line_open;
     registers_equal &= gold.dropping == gate.dropping;
+    registers_equal &= gold.row_frame_id == gate.row_frame_id;
 
     // line ring and tags
     registers_equal &= `GOLD_STORE.in_line == `GATE_STORE.in_line;
@@ -281,56 +301,7 @@ module b_line_miter (
 
 `ifndef PORTS_ONLY
   // window reference, the vertical window's function of its inputs
-  function automatic logic [11:0] window_lowest(input logic [47:0] line, input logic [3:0] in_window);
-    logic [11:0] value;
-    value = 12'hfff;
-    for (int entry = 0; entry < 4; entry++) begin
-      if (in_window[entry] && line[12*entry +: 12] < value) begin
-        value = line[12*entry +: 12];
-      end
-    end
-    return value;
-  endfunction
-
-  function automatic logic [11:0] window_highest(input logic [47:0] line, input logic [3:0] in_window);
-    logic [11:0] value;
-    value = 12'd0;
-    for (int entry = 0; entry < 4; entry++) begin
-      if (in_window[entry] && line[12*entry +: 12] > value) begin
-        value = line[12*entry +: 12];
-      end
-    end
-    return value;
-  endfunction
-
-  function automatic logic [47:0] window_clamped(input logic [47:0] tap_line, input logic [11:0] lowest,
-                                                 input logic [11:0] highest);
-    logic [47:0] value;
-    for (int tap = 0; tap < 4; tap++) begin
-      if (tap_line[12*tap +: 12] < lowest) begin
-        value[12*tap +: 12] = lowest;
-      end else if (tap_line[12*tap +: 12] > highest) begin
-        value[12*tap +: 12] = highest;
-      end else begin
-        value[12*tap +: 12] = tap_line[12*tap +: 12];
-      end
-    end
-    return value;
-  endfunction
-
-  function automatic logic [7:0] window_source(input logic [47:0] line, input logic [3:0] in_window,
-                                               input logic [47:0] clamped);
-    logic [7:0] value;
-    for (int tap = 0; tap < 4; tap++) begin
-      value[2*tap +: 2] = 2'd0;
-      for (int entry = 0; entry < 4; entry++) begin
-        if (in_window[entry] && line[12*entry +: 12] == clamped[12*tap +: 12]) begin
-          value[2*tap +: 2] = 2'(entry);
-        end
-      end
-    end
-    return value;
-  endfunction
+  `include "window_reference.svh"
 
   function automatic logic [47:0] row_tap_lines(input logic [27:0] row_position, input logic [11:0] height);
     logic [47:0] value;
@@ -368,6 +339,7 @@ module b_line_miter (
   logic        busy;
   logic        settled;
   logic [7:0]  choice;
+  logic        late_line;
 
   assign slot_delay = `GOLD_STORE.slot_delay;
   assign read_active = `GOLD_STORE.read_active;
@@ -385,12 +357,19 @@ module b_line_miter (
   assign choice = (`GOLD_STORE.in_line && !`GOLD_STORE.snap_line_begun) ? `GOLD_STORE.live_source
                                                                          : `GOLD_STORE.held_source;
 
-  // the row invariants concern the reference design alone, so a proof of their own covers them and
-  // the miter takes them as given
+  // a line that began after the window choice of the row
+  assign late_line = settled && `GOLD_STORE.in_line && !`GOLD_STORE.snap_line_begun && !`GOLD_STORE.live_row;
+
 `ifdef ROW_PROOF
   `define ROW_CHECK assert
 `else
   `define ROW_CHECK assume
+`endif
+`ifdef LATE_PROOF
+  `define LATE_CHECK assert
+`elsif ROW_PROOF
+`else
+  `define LATE_CHECK assume
 `endif
 
   always_comb begin
@@ -469,13 +448,37 @@ module b_line_miter (
       `ROW_CHECK (`WINDOW_SOURCE(`GOLD_STORE.u_live_window));
     end
 
-    // the window choice holds
-    if (settled) begin
-      `ROW_CHECK (`GOLD_STORE.tap_source == choice);
-    end
   end
 
-`ifndef ROW_PROOF
+`ifdef LATE_CHECK
+  always_comb begin
+    // window lemma, proved for free inputs on its own
+    for (int tap = 0; tap < 4; tap++) begin
+      assume (tap_keeps_source(`GOLD_STORE.snap_line, `GOLD_STORE.snap_in_window, `GOLD_STORE.snap_pointer,
+                               `GOLD_STORE.snap_new_line, `GOLD_STORE.tap_line[12*tap +: 12]));
+    end
+
+    // a late line passes only from another frame and replaces no entry that the row needs, so both
+    // windows give every tap the same source
+    if (settled && `GOLD_STORE.live_row) begin
+      `LATE_CHECK (`GOLD_STORE.in_line && !`GOLD_STORE.snap_line_begun);
+    end
+    if (NEXT_FRAME && busy) begin
+      `LATE_CHECK (`GOLD_STORE.snap_new_in_window == !gold.other_frame);
+    end
+    if (late_line) begin
+      `LATE_CHECK (NEXT_FRAME && gold.other_frame && !gold.replaced_needed);
+      `LATE_CHECK (`GOLD_STORE.live_source == `GOLD_STORE.held_source);
+    end
+
+    // the window choice holds
+    if (settled) begin
+      `LATE_CHECK (`GOLD_STORE.tap_source == choice);
+    end
+  end
+`endif
+
+`ifndef STORE_PROOF
 `ifndef GOALS_ONLY
   always_comb begin
     assert (registers_equal);
