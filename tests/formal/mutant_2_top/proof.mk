@@ -4,6 +4,12 @@ WRAP_mutant_2_top := tests/cases/b_line_rule.sv
 TASK_mutant_2_top := prove
 EXPECT_mutant_2_top := PASS
 
+FORMAL_PROOFS += mutant_2_top_reach
+FOLDER_mutant_2_top_reach := mutant_2_top
+WRAP_mutant_2_top_reach := tests/cases/b_line_rule.sv
+TASK_mutant_2_top_reach := reach
+EXPECT_mutant_2_top_reach := PASS
+
 FORMAL_SELFTESTS += mutant_2_top_blanking_rule_dropped
 FOLDER_mutant_2_top_blanking_rule_dropped := mutant_2_top
 WRAP_mutant_2_top_blanking_rule_dropped := tests/cases/b_line_rule.sv

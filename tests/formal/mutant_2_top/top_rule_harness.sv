@@ -531,6 +531,46 @@ module top_rule_harness (
     end
   end
 
+  // reachability run: line periods of 50 cycles, A_HEIGHT set to 2, a frame start in period 1 with rows in
+  // periods 2 and 3, a B frame with the A frame and a line of it in period 4, and a B frame of the next A
+  // frame from period 5 with a line that begins 20 cycles into period 5
+`ifdef REACH
+  logic [8:0] cycle = 9'd0;
+  logic [5:0] phase;
+  logic [2:0] period;
+
+  always_ff @(posedge clk) begin
+    if (cycle != 9'h1FF) begin
+      cycle <= cycle + 9'd1;
+    end
+  end
+
+  assign phase = 6'(cycle % 50);
+  assign period = 3'(cycle / 50);
+
+  always_comb begin
+    assume (a_hsync == (phase == 6'd0));
+    assume (a_vsync == (period == 3'd1));
+    assume (a_de == ((period == 3'd2 || period == 3'd3) && (phase == 6'd4 || phase == 6'd5)));
+    assume (b_vsync == (period == 3'd1 || period == 3'd5));
+    assume (b_de == ((period == 3'd4 && phase == 6'd6) || (period == 3'd5 && phase == 6'd20)));
+    assume (reg_req == (cycle == 9'd10));
+    assume (reg_write && reg_addr == 16'h0014 && reg_wdata == 32'd2);
+    assume (!build_busy && loops_empty);
+    if (started) begin
+      assume (pix_rst_n);
+    end
+  end
+`endif
+
+  // reachability: a line of the slot's frame in time, and a line of the next frame after the choice
+  always_comb begin
+    if (started) begin
+      cover (u_rule.first_word && u_rule.period_slot && u_rule.since_slot <= 3'd4 && !row_seen);
+      cover (u_rule.first_word && u_rule.late);
+    end
+  end
+
 `ifndef GOALS_ONLY
 
   // invariants: the rule's guard and late-line state against the cycles since the slot
