@@ -350,7 +350,7 @@ module top_rule_harness (
     end
   end
 
-  // channel B at the same register stage
+  // channel B at the same register stage, with each frame named by its place against A's latest frame start
   localparam logic [1:0] NEXT = 2'd0;
   localparam logic [1:0] LATEST = 2'd1;
   localparam logic [1:0] PREVIOUS = 2'd2;
@@ -386,7 +386,7 @@ module top_rule_harness (
     b_height_last <= b_height;
   end
 
-  // frames of B matched to frames of A by position, kept as a relation to A's latest frame start
+  // B frames matched to A frames by position, and the frame of the latest rows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awaiting <= 1'b0;
@@ -432,6 +432,7 @@ module top_rule_harness (
 
   always_comb begin
     if (settled) begin
+      // B_HEIGHT only between output frames
       if (frame_in_progress_last && frame_in_progress) begin
         assume (b_height == b_height_last);
       end
@@ -444,12 +445,14 @@ module top_rule_harness (
         assume (position_now <= 13'd4095);
       end
 
+      // b_vsync at period starts, and no B word before the earliest a_de offset
       if (u_input_stage.b_vsync_level != b_vsync_last) begin
         assume (line_start_now);
       end
       if (u_input_stage.b_de_stage) begin
         assume (!line_start_now && position_now >= 13'd4);
       end
+      // word 0 no later than 4 cycles after the offset of the period's row, or else of the line's own frame
 `ifndef WORD_TIMING_DROPPED
       if (b_first_word && row_seen) begin
         assume (int'(position_now) <= int'(rise_position) + 4);
@@ -458,6 +461,8 @@ module top_rule_harness (
         assume (int'(position_now) <= int'(frame_offset) + 4);
       end
 `endif
+
+      // no line of a frame older than the frame of the latest rows
       if (b_first_word && b_known) begin
         assume (!(rows_frame == LATEST && (b_frame == PREVIOUS || b_frame == OLDER)));
         assume (!(rows_frame == PREVIOUS && b_frame == OLDER));
@@ -502,7 +507,7 @@ module top_rule_harness (
     return value > 8191 ? 8191 : value;
   endfunction
 
-  // the rule's filters never act
+  // cycles since the last slot before this cycle
   logic [9:0] elapsed;
   logic [2:0] elapsed_short;
   logic       slot_ever;
@@ -518,6 +523,7 @@ module top_rule_harness (
     end
   end
 
+  // the rule's filters never act, and a late line is never of the slot's frame
   always_comb begin
     if (started) begin
       if (u_rule.busy) begin
