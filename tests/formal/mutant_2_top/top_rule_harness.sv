@@ -433,9 +433,11 @@ module top_rule_harness (
   always_comb begin
     if (settled) begin
       // B_HEIGHT only between output frames
+`ifndef HEIGHT_RULE_DROPPED
       if (frame_in_progress_last && frame_in_progress) begin
         assume (b_height == b_height_last);
       end
+`endif
 
       // every frame has a row, and a row starts at most 4095 cycles into its period
       if (u_input_stage.a_vsync_rise) begin
