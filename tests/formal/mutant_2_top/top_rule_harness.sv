@@ -535,6 +535,9 @@ module top_rule_harness (
       end
       if (u_rule.first_word && u_rule.late) begin
         assert (u_rule.u_b_line_store.current_id != slot_frame_id);
+`ifndef GOALS_ONLY
+        assert (u_rule.u_b_line_store.current_id == slot_frame_id + 2'd1);
+`endif
       end
     end
   end
@@ -611,6 +614,9 @@ module top_rule_harness (
       assert (awaiting == u_input_stage.awaiting_row0);
       assert (awaiting == (armed && row_count == 12'd0));
       assert (rows_frame != NEXT);
+      if (awaiting) begin
+        assert (b_frame != NEXT);
+      end
       if (rows_frame == PREVIOUS) begin
         assert (awaiting);
       end
