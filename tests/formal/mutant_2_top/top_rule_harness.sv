@@ -525,13 +525,18 @@ module top_rule_harness (
     end
   end
 
-  // the rule's filters never act, and a late line is never of the slot's frame
+  // the rule's filters never act, no B frame starts in a row's guard, and a late line is never of the
+  // slot's frame
   always_comb begin
     if (started) begin
       if (u_rule.busy) begin
         assert (!slot);
         assert (!line_start);
         assert (b_height == u_rule.held_height);
+        assert (!b_frame_start);
+      end
+      if (slot) begin
+        assert (!b_frame_start);
       end
       if (u_rule.first_word && u_rule.late) begin
         assert (u_rule.u_b_line_store.current_id != slot_frame_id);
