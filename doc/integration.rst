@@ -186,8 +186,8 @@ gives it in full, with the formulas.
 - Word w of a B line arrives between cycle o + floor(w * 65536 / ``STEP_X``) and 4 cycles later, where o is the
   cycle in which ``a_de`` rises in that period. In a period without an A row, o is the period start plus the
   ``a_de`` offset of the line's own frame.
-- ``a_de`` rises at least 4 cycles after its line period starts and falls at least 40 cycles before the next one,
-  at the same offset in every row of a frame.
+- ``a_de`` rises at least 4 and at most 4,095 cycles after its line period starts and falls at least 40 cycles
+  before the next one, at the same offset in every row of a frame.
 - Vertical blanking on A lasts at least two line periods, since the last two output rows of a frame leave then.
   Each blanking period after a frame is at least as long as that frame's rows need: the ``a_de`` offset plus
   ``A_WIDTH`` plus 40 cycles.

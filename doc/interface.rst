@@ -134,8 +134,8 @@ Channel A
   ``a_vsync`` rises.
 - A *row* is a line period in which ``a_de`` is 1. ``a_de`` is 1 for exactly ``A_WIDTH`` consecutive cycles in a
   row and 0 in every other period. Row k (k = 0 to ``A_HEIGHT`` - 1) is the k-th row after the frame start.
-- ``a_de`` rises at least 4 cycles after the start of its period. It falls at least 40 cycles before the next
-  period starts.
+- ``a_de`` rises at least 4 and at most 4,095 cycles after the start of its period, since the input stage counts
+  the cycles of a period in 12 bits. It falls at least 40 cycles before the next period starts.
 - The rows of a frame occupy consecutive line periods. After the last row at least two line periods without
   ``a_de`` follow before the next frame's row 0, and ``a_hsync`` keeps marking line periods through vertical
   blanking.

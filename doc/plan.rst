@@ -129,8 +129,8 @@ as follows.
 - Word w of a B line arrives no earlier than its slot o + floor(w * 65536 / ``STEP_X``) and no later than 4 cycles
   after it, where o is the cycle in which ``a_de`` rises in that period (or the frame's ``a_de`` offset in a period
   without an A row). The live tap reads the arriving line from the skid buffer, which is sized for this window.
-- ``a_de`` rises at least 4 cycles after the start of its line period and falls at least 40 cycles before the
-  next, at the same offset in every row of a frame. At least two line periods without ``a_de`` follow the last row
+- ``a_de`` rises at least 4 and at most 4,095 cycles after the start of its line period and falls at least 40
+  cycles before the next, at the same offset in every row of a frame. At least two line periods without ``a_de`` follow the last row
   of a frame, because the last two output rows leave during that blanking.
 - A B frame whose ``b_vsync`` rises while A has no frame in progress belongs to the next A frame, and one that
   rises after A's frame start and before A's row 0 belongs to that frame.
