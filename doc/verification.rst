@@ -303,7 +303,8 @@ the run time stand in ``verdict.txt`` beside the target, or in ``result.txt`` wh
      - ``slot_delay[4]`` stuck at 1 as the enable of ``tap_source`` (``b_line_store``)
      - ports of ``b_line_rule`` (see "The B line rule")
      - no answer (exit 2): no relation between the registers found in 1364 s on two threads, nor in 1677 s on
-       three, and no run found in which the designs part
+       three, and no run found in which the designs part. Proved by the model checker under the input rules
+       instead (see "Proof of mutant 2")
    * - 12
      - ``~write`` stuck at 1 at ``A_REN`` of the decision table (``sram_256x16``, every lane)
      - ports of ``fusion_engine``, decision tables read as logic
@@ -387,13 +388,11 @@ allows.
    slot, while ``live_row``, ``zero_row`` and ``window_miss`` are still taken at that point. Both windows are
    settled 4 cycles after the slot, and the first tap samples that the filter uses are routed 6 cycles after it,
    so the two agree unless a B line begins after the choice and before the row's reads end. With the word timing
-   of the specification that happens only to a line whose words are timed by a later ``a_de`` offset than the
-   row's. If the line belongs to the next frame (the end of ``b_late``), it replaces a line that the row does not
-   use, and the live window gives every tap the same source as the held one. The two windows differ only in the
-   replaced line, so a difference needs a row that takes the replaced line as its nearest line, which the
-   specification excludes for lines of the next frame. A line of the row's own frame that begins that late breaks the
-   word timing, so the specification leaves the row's resampled values undefined (section "Runs outside the run
-   list").
+   of the specification that happens only to a line of the next frame, whose words are timed by its own frame's
+   ``a_de`` offset, later than the row's. Such a line replaces a line that the row no longer needs ("The lead of
+   channel B"), so the live window gives every tap the same source as the held one. A line of the row's own
+   frame that begins that late breaks the word timing, and the specification leaves the row's resampled values
+   undefined (section "Runs outside the run list").
 
 The B line rule
 ~~~~~~~~~~~~~~~
@@ -410,6 +409,14 @@ which is what the proof assumes:
 - From a slot until 8 cycles after the row's last read (slot_length + 14 cycles after the slot), no further slot
   and no line start reaches the line store, and ``B_HEIGHT`` keeps the value that it had at the slot.
 
+The wrapper has a second form (``NEXT_FRAME_LINES`` = 1), which passes a late line when the store files it under
+another frame than the row's and the row does not need the entry that it replaces. The row needs that entry
+unless its held window is empty, or every tap takes its clamped line from another entry. The second clause
+matters only for a window with a gap in its line numbers, in which a tap in the gap takes entry 0 and can move
+to another entry when the replaced line leaves the window's range. The lines of a frame are numbered
+consecutively, so a window under the specification has no gap. In this form the wrapper also drops a B frame
+start from the slot to the end of the guard.
+
 At the top the first rule is the word timing of "The lead of channel B" where the line period's own ``a_de``
 offset equals that of the row being output, which holds within a frame. The second follows from the least
 horizontal blanking for a period with an A row, whose ``a_de`` has the row's offset and length and falls 40 cycles
@@ -418,11 +425,10 @@ cycles, which the least length that the specification gives for such a period co
 at the wrapper's ports then gives equivalence at the top, because ``row_phase``, ``window_miss`` and the vertical
 words under ``v_valid`` are all that the rest of the design takes from the two units.
 
-The checker found no relation between the registers of the two designs within its budget. The goals that stay
-open are the eight bits of ``tap_source``, which are false under the relation that it found in a state that no run
-reaches, so the proof needs an invariant that ties the mutant's ``tap_source`` to the window choice during a row's
-reads. A random simulation of the wrapper around either design (3 seeds of 200,000 cycles each, with slots, line
-starts and B words at random) gave the same vertical words.
+The equivalence checker found no relation between the registers of the two designs within its budget. The goals
+that stayed open were the eight bits of ``tap_source``, which are false under the relation that it found in a
+state that no run reaches, so the proof needs an invariant that ties the mutant's ``tap_source`` to the window
+choice during a row's reads. The model checker's proof below has that invariant.
 
 Proofs by the model checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,6 +452,114 @@ units in front of it keep them. The joins between the parts are written out belo
 and neither is the claim that each harness wires its units as ``fusion_engine`` does. The times in the tables
 are those of one ``make formal-all`` (8 minutes), and the proofs pass on the respin's sources too (3.3 minutes
 with four jobs).
+
+Proof of mutant 2
+~~~~~~~~~~~~~~~~~
+
+Mutant 2 is proved equal to the RTL at the top's ports under the specification's rules in two steps. A miter of
+both designs, each inside ``b_line_rule``, proves them equal at the wrapper's ports (``row_phase``,
+``window_miss``, ``v_valid``, and ``v_index`` and ``v_word`` under ``v_valid``), for every input sequence after a
+reset, under either form of the rule. A second proof shows that under the specification the rule's filters
+never act on the line store's inputs as ``fusion_engine`` drives them, in its second form. The wrapper's outputs
+are all that the rest of the design takes from the line store and the vertical filter, so the two steps give
+equality at the top. The harnesses are ``tests/formal/mutant_2`` and ``tests/formal/mutant_2_top``.
+
+In the miter the clock gates are read as clock enables, so one step of the model is one clock cycle. The four
+line buffers return free read data, equal in both designs, and ``tap_filter`` returns a free result, equal in
+both designs. The miter shows that both designs drive every line buffer pin alike and give both filters equal
+samples and coefficients in every cycle in which the filter clock is enabled. The filter is not mutated and its
+stages are a fixed function of these inputs, so the multipliers stay out of the proof. The invariants are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Invariant
+     - Proved by
+   * - The rule's guard and slot shift follow the read schedule and ``slot_delay``, ``line_open`` follows
+       ``in_line``, the read pipeline and the filter stages are active only from the row's first read to 8 cycles
+       after its last, and the tap lines and both windows have settled 2, 3 and 4 cycles after the slot
+     - ``mutant_2_rows``, ``mutant_2_next_frame_rows``
+   * - From 6 cycles after the slot to the end of the guard, ``tap_source`` equals the window choice
+     - ``mutant_2_rows``, ``mutant_2_next_frame_late``
+   * - A tap keeps its source when the replaced entry leaves the window, if the window is empty or the tap takes
+       its clamped line from another entry
+     - ``mutant_2_window`` (free inputs)
+   * - A line that begins after the window choice is of another frame and replaces no needed entry, and the
+       live and held windows then give every tap the same source
+     - ``mutant_2_next_frame_late``
+   * - Every register of the two designs is equal except ``tap_source`` and ``tap_samples``, ``tap_source`` is
+       equal from 6 cycles after the slot to the end of the guard, and ``tap_samples`` is equal whenever the
+       filter clock is enabled
+     - ``mutant_2`` (first form), ``mutant_2_next_frame`` (second form)
+
+The first tap clock of a row comes 5 cycles after the slot and can load ``tap_samples`` from the mutant's new
+choice. The filter is idle then, and the next tap clock overwrites the samples.
+
+The top-level proof ``mutant_2_top`` reads the wrapper on the store's inputs as the input stage and the control
+registers drive them, together with the A line delay and the output stage, which end the output frame. It
+reuses the channel A rules and invariants of ``mutant_12_frames``, and it keeps each B frame as its place against
+the latest A frame start, by the matching of "The lead of channel B". It proves that from a slot to the end of the
+guard no slot, no line start and no B frame start reach the store and ``B_HEIGHT`` keeps its value, and that a
+line whose first word comes 5 or more cycles after the slot belongs to the next frame (``current_id`` equals
+``slot_frame_id`` + 1). Such a line is passed by the second form of the rule, because the specification lets it
+replace only a line that the row no longer needs. That last step, from "no line they replace is still needed by
+such a row" to the wrapper's test on the held window, is the written argument above. The rules are taken at the
+input stage's second register, from the third cycle after a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Section
+   * - the channel A rules of ``mutant_12_frames``, with ``a_de`` rising at most 4,095 cycles into its period
+     - "Channel A", "Registers", "The lead of channel B"
+   * - ``b_vsync`` changes only at a period start, and no B word comes in the first 4 cycles of a period
+     - "Channel B", "The lead of channel B"
+   * - word 0 of a line comes at most 4 cycles after ``a_de`` rises in its period, or, in a period without an A
+       row, at most 4 cycles after the offset of the line's own frame
+     - "The lead of channel B"
+   * - no line of a frame comes after the next frame's row 0, and every frame has a row
+     - "The lead of channel B", "Channel A"
+   * - ``B_HEIGHT`` does not change while an output frame is in progress
+     - "Registers"
+
+A B frame that starts during A's rows, which the specification does not place, is taken as the design takes it,
+as the next frame's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method
+     - Time
+     - Self-test, result
+   * - ``mutant_2_rows``, ``mutant_2``
+     - k-induction, 2 cycles
+     - 32 s, 52 s
+     - ``tap_source`` taken 4 cycles after the slot (``mutant_tap_source_early.patch``), with every assumption of
+       the proof: fails in cycle 11 at the filter samples (118 s); mutant 2 with late lines let through: fails in
+       cycle 12 (152 s)
+   * - ``mutant_2_next_frame_rows``, ``mutant_2_next_frame_late``, ``mutant_2_next_frame``
+     - k-induction, 2 cycles
+     - 27 s, 71 s, 56 s
+     - the second form without the needed-entry test: fails in cycle 13 at the filter samples (247 s)
+   * - ``mutant_2_window``
+     - k-induction, 1 cycle
+     - 2 s
+     - without the test that the tap's line is held: fails at once
+   * - ``mutant_2_top``
+     - k-induction, 8 cycles
+     - 68 s
+     - without the least length of a period without an A row: a B frame start at a slot (cycle 61); without the
+       ``B_HEIGHT`` rule: the height changes under a row (cycle 105); a line of the slot's own frame that breaks its
+       word timing: a late line of the slot's frame (cycle 109)
+
+A reachability run of ``mutant_2_top`` on a fixed input sequence reaches a line of the slot's frame in time and a
+late line of the next frame, so such lines occur under the specification. A self-test through the real filter
+multipliers, with the coefficients fixed at 256, refutes ``mutant_tap_source_early.patch`` at ``v_word`` in cycle
+16 (``make build/formal/mutant_2_early_ports/result.txt``, 874 s, outside CI).
 
 Proof of mutant 12
 ~~~~~~~~~~~~~~~~~~
@@ -712,16 +826,16 @@ the rows that use it undefined.
 Open items
 ----------
 
-Mutants 2, 12 and 108 stay alive and are listed in ``tb/pending``. No run of the bench within the specification
-can kill them, and their proofs need the input rules of "Why the survivors need input rules" and "The B line
-rule". The proof of mutant 2 under its rule gave no answer, and the rules for 12 and 108 (frames of exactly
-``A_HEIGHT`` rows, line periods with room for the rows that they output) concern the whole pixel path and were
-not put into a wrapper. The least length of a line period without an A row, which both the B line rule and
-mutant 108 rely on, was missing from the specification. "Line periods and frames" now gives it: the frame's
-``a_de`` offset plus ``A_WIDTH`` plus 40 cycles, as for a row's period. The RTL needs it as well, since with a
-blanking period of 10 cycles it failed its checks on the same variant of the testbench. Every run of the bench
-keeps to it, because every period that the bench plans is at least the ``a_de`` offset plus ``A_WIDTH`` plus 40
-cycles long.
+No mutant of the sign-off command's draw survives without a proof. The proofs of mutants 2, 12 and 108 hold for
+input sequences that keep the interface specification's rules, and their parts are joined by written arguments,
+as are the wiring of each harness and the mapping of "no line they replace is still needed" onto the held window
+(section "Proofs by the model checker"). They cover ``LANES`` = 4, functional mode, ``A_WIDTH`` up to 512 and a
+clock ratio of 2 or more between ``pix_clk`` and ``fab_clk``, and they take registers without a reset as powering
+up alike in both designs. The least length of a line period without an A row, on which mutants 2 and 108 rely, is
+given in "Line periods and frames" as the frame's ``a_de`` offset plus ``A_WIDTH`` plus 40 cycles, and the RTL
+needs it as well: with a blanking period of 10 cycles it failed its checks on a variant of the testbench. The
+upper bound of 4,095 cycles on the ``a_de`` offset was added to "Channel A" for the proof of mutant 2, as the
+range of the input stage's period count.
 
 Respin revision
 ---------------
