@@ -436,7 +436,7 @@ Proofs by the model checker
 Where the equivalence checker gave no answer, the open model checker (SymbiYosys with its SMT and AIG engines)
 proves mutants 2, 12 and 108 by k-induction, with invariants written into each harness. The proofs are in
 ``tests/formal``, one folder each. ``make formal-proofs`` runs every proof and its reachability run, ``make
-formal-proofs-selftest`` runs the self-tests, ``make formal-all`` runs both four at a time, and ``make
+formal-proofs-selftest`` runs the self-tests, ``make formal-all`` runs both eight at a time, and ``make
 respin-formal-proofs`` runs the proofs on the respin's patched sources. Every design read by a proof is a copy of
 ``rtl/``, and a mutant's copy is the patched RTL with each module renamed (``tests/formal/rename_modules.py``), so
 that both elaborate in one harness and hierarchical references compare their registers. The clock gates are a
@@ -450,8 +450,8 @@ Each mutant is proved for every input sequence at the top's ports that keeps the
 rules. A proof of a unit takes the rules that its inputs keep as assumptions, and another proof shows that the
 units in front of it keep them. The joins between the parts are written out below and are not checked by a tool,
 and neither is the claim that each harness wires its units as ``fusion_engine`` does. The times in the tables
-are those of one ``make formal-all`` (8 minutes), and the proofs pass on the respin's sources too (3.3 minutes
-with four jobs).
+are those of one ``make formal-all`` at eight jobs in run R21 (8.0 minutes in all), and they vary by some tens of
+percent with the load. The proofs pass on the respin's sources too (``make respin-formal-proofs``, 3.2 minutes).
 
 Proof of mutant 2
 ~~~~~~~~~~~~~~~~~
@@ -537,21 +537,21 @@ as the next frame's.
      - Self-test, result
    * - ``mutant_2_rows``, ``mutant_2``
      - k-induction, 2 cycles
-     - 32 s, 52 s
+     - 39 s, 65 s
      - ``tap_source`` taken 4 cycles after the slot (``mutant_tap_source_early.patch``), with every assumption of
-       the proof: fails in cycle 11 at the filter samples (118 s); mutant 2 with late lines let through: fails in
-       cycle 12 (152 s)
+       the proof: fails in cycle 11 at the filter samples (136 s); mutant 2 with late lines let through: fails in
+       cycle 12 (201 s)
    * - ``mutant_2_next_frame_rows``, ``mutant_2_next_frame_late``, ``mutant_2_next_frame``
      - k-induction, 2 cycles
-     - 27 s, 71 s, 56 s
-     - the second form without the needed-entry test: fails in cycle 13 at the filter samples (247 s)
+     - 31 s, 74 s, 79 s
+     - the second form without the needed-entry test: fails in cycle 13 at the filter samples (315 s)
    * - ``mutant_2_window``
      - k-induction, 1 cycle
      - 2 s
      - without the test that the tap's line is held: fails at once
    * - ``mutant_2_top``
      - k-induction, 8 cycles
-     - 68 s
+     - 73 s
      - without the least length of a period without an A row: a B frame start at a slot (cycle 61); without the
        ``B_HEIGHT`` rule: the height changes under a row (cycle 105); a line of the slot's own frame that breaks its
        word timing: a late line of the slot's frame (cycle 109)
@@ -639,7 +639,7 @@ the design takes, which makes them weaker than the specification. Values out of 
      - Self-test, result
    * - ``mutant_12_cone``
      - selection of the flattened design's fan-out
-     - 5 s
+     - 6 s
      - ``reg_rdata`` left out of the allowed registers: the check stops
    * - ``mutant_12_lane``
      - k-induction, 6 cycles
@@ -647,11 +647,11 @@ the design takes, which makes them weaker than the specification. Values out of 
      - a write may meet a lookup: fails at ``pix_class``
    * - ``mutant_12_control``
      - k-induction, 8 cycles
-     - 3 s
+     - 4 s
      - a valid pixel may come outside a frame: a ``TABLE`` write meets a lookup
    * - ``mutant_12_frames``
      - k-induction, 8 cycles
-     - 72 s
+     - 73 s
      - more rows than ``A_HEIGHT`` and periods of any length: a valid pixel outside a frame
    * - ``mutant_12_bridge``
      - k-induction, 20 pixel cycles
@@ -718,21 +718,21 @@ values the specification leaves undefined, is not covered.
      - Self-test, result
    * - ``mutant_108_slots``
      - k-induction, 3 cycles
-     - 1 s
+     - 2 s
      - without the length rule for periods without ``a_de``: a change of ``slot_length`` 1 cycle after a slot
-       (19 s); two slots in successive periods stay reachable under all rules (263 s)
+       (17 s); two slots in successive periods stay reachable under all rules (336 s)
    * - ``mutant_108_timing``
      - k-induction
-     - 22 s
-     - without the slot rule: fails at step 47 (2 s)
+     - 23 s
+     - without the slot rule: fails at step 47 (3 s)
    * - ``mutant_108_data_lane0`` to ``3``
      - k-induction
-     - 124 to 166 s each
-     - ``lane_b`` compared in every cycle: fails at the first edge (2 s)
+     - 99 to 163 s each
+     - ``lane_b`` compared in every cycle: fails at the first edge (3 s)
    * - ``mutant_108_output``
      - k-induction
      - 6 s
-     - ``lane_b`` free also when valid: fails at ``out_data`` (62 s)
+     - ``lane_b`` free also when valid: fails at ``out_data`` (66 s)
    * - ``mutant_108_lane``
      - k-induction
      - 3 s

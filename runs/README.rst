@@ -198,3 +198,12 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.70
      - `R20 <r19_specification_and_release.rst>`_
+   * - R21
+     - proofs of the surviving mutants; CI from a clean clone, the flow through detailed routing
+     - +0.173 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 1.70
+     - `R21 <r21_mutant_proofs.rst>`_

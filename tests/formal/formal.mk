@@ -11,7 +11,7 @@ FORMAL_DIR := $(BUILD)/formal
 FORMAL_RTL := rtl
 FORMAL_PROOFS :=
 FORMAL_SELFTESTS :=
-FORMAL_JOBS ?= 4
+FORMAL_JOBS ?= 8
 
 include $(wildcard tests/formal/*/proof.mk)
 
@@ -21,7 +21,7 @@ formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOF
 
 formal-proofs-selftest: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_SELFTESTS)))
 
-# proofs and self-tests side by side, each run on one thread
+# proofs and self-tests side by side, each on one thread
 formal-all:
 	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) formal-proofs formal-proofs-selftest
 
