@@ -71,6 +71,14 @@ minutes). A clean clone of commit a7971ed ran ``.ci/run`` in 31 minutes with the
    figures: period_ns=7.8125 setup_slack_ns=0.17329 hold_slack_ns=0.039684
    24 passed, 0 failed
 
+With the proofs eight at a time, a clean clone of commit b7f1bab ran ``.ci/run`` in 24.6 minutes:
+
+.. code-block:: text
+
+   PASS  formal-all  490 s
+   PASS  respin-formal-proofs  187 s
+   24 passed, 0 failed
+
 Not checked
 -----------
 
