@@ -1,5 +1,9 @@
 # clocks
-create_clock -name pix_clk -period 7.8125 [get_ports pix_clk]
+# A speed grade sets its pixel period and crossing bound before it reads this file.
+if {![info exists ::pix_period]} {
+    set ::pix_period 7.8125
+}
+create_clock -name pix_clk -period $::pix_period [get_ports pix_clk]
 create_clock -name fab_clk -period 20.0 [get_ports fab_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -75,7 +79,10 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # The request and acknowledge cross through two-flop synchronizers and the address and data are held
 # stable while they are in flight, so every path between the clocks is bounded to one pixel period
 # (less than the synchronizer latency) and has no hold check.
-set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks pix_clk] -to [get_clocks fab_clk]
+if {![info exists ::crossing_bound]} {
+    set ::crossing_bound $::pix_period
+}
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks pix_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks fab_clk] -to [get_clocks pix_clk]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks fab_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks pix_clk]
