@@ -35,13 +35,38 @@ $(MACRO_LEF_DIR)/%.lef: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef sc
 	$(PYTHON_EXE) scripts/macro_lef.py $< --gate-area $(MACRO_GATE_AREA) -o $@ | tee $@.txt
 
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-FUNC_SDC := constraints/$(DESIGN).func.sdc
+# A speed grade (GRADE=140) is the same RTL, outline and pins at a faster pixel clock, built in a
+# folder of its own and signed off under its own name.
+GRADE ?=
+SIGNOFF_NAME := $(DESIGN)$(if $(GRADE),_$(GRADE))
+export FUNC_SDC := constraints/$(SIGNOFF_NAME).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+ifneq ($(GRADE),)
+export SRAM_CLOCK_ADVANCE := 1
+endif
+GRADE_PERIOD_140 := 7.142857
+GRADE_BUILD := $(BUILD)/grade140
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=140 BUILD=$(GRADE_BUILD)
+
+.PHONY: grade grade-design
+grade:
+	$(GRADE_MAKE) final $(GRADE_BUILD)/flow/routed_func.txt $(GRADE_BUILD)/src/design.json
+
+grade-design:
+	$(GRADE_MAKE) $(GRADE_BUILD)/src/design.json
+
+# the grade's design description for sign-off: the base's, with the grade's period in the bench and
+# the constraints
+$(BUILD)/src/design.json: design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/grade_design.py $< --period $(GRADE_PERIOD_$(GRADE)) --sdc $(FUNC_SDC) -o $@
+.SECONDEXPANSION:
 FLOORPLAN_SCRIPTS := flow/config.mk flow/parasitics.tcl flow/extraction.tcl flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/scan_replace.tcl flow/fastroute.tcl flow/tracks.tcl
 PLACE_SCRIPTS := flow/capture_flops.tcl flow/lane_regions.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/lane_fanout.tcl flow/place_repair.tcl
-CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl
+CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl $(if $(GRADE),flow/clock_schedule.tcl flow/sram_advance.tcl)
 ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl tools/layout_hooks.tcl \
 	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
 FINAL_DIR := $(FLOW_DIR)/final
@@ -77,6 +102,7 @@ $(FLOW_DIR)/floorplan.def: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(MACRO_L
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp constraints/$(DESIGN).func.sdc $(RESULTS)/
 	$(ORFS) floorplan
 	$(call layout_script,flow/write_def.tcl,$(RESULTS)/2_floorplan.odb,$(FLOW_DIR)/floorplan_def.log)
 	mv $(RESULTS)/2_floorplan.def $@
@@ -117,9 +143,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/congestion*.rpt
 	$(ORFS) route
 
-$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc \
+$(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/extraction.tcl $$(call mode_sdc,$$*) \
 	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
-	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
+	MODE=$* SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$<,$(FLOW_DIR)/report_routed_$*.log)
 	cp $(RESULTS)/5_route_$*.txt $@
 
@@ -128,38 +154,80 @@ $(FLOW_DIR)/routed_%.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl flow/ext
 .PHONY: fill-timing
 fill-timing: $(FLOW_DIR)/fill_timing.txt
 
-$(FLOW_DIR)/filled_%.txt: $(FINAL_DIR)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc \
+$(FLOW_DIR)/filled_%.txt: $(FINAL_DIR)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl $$(call mode_sdc,$$*) \
 	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
-	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
+	MODE=$* SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$(RESULTS)/6_final.odb,$(FLOW_DIR)/report_filled_$*.log)
 	cp $(RESULTS)/6_final_$*.txt $@
 
+# A negative slack with fill, or a figure that can't be read, fails. A failed table is left in
+# fill_timing.txt.new and the old table is removed, so that make runs the check again.
 $(FLOW_DIR)/fill_timing.txt: $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt $(FLOW_DIR)/filled_func.txt \
-	$(FLOW_DIR)/filled_shift.txt
-	for mode in func shift; do for file in routed filled; do \
-		echo "$$mode $$file $$(grep -E '^(setup|hold)_wns_ns' $(FLOW_DIR)/$${file}_$$mode.txt | tr '\n' ' ')"; \
-	done; done | tee $@
+	$(FLOW_DIR)/filled_shift.txt scripts/check_fill_timing.py
+	rm -f $@
+	$(PYTHON_EXE) scripts/check_fill_timing.py --func $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/filled_func.txt \
+		--shift $(FLOW_DIR)/routed_shift.txt $(FLOW_DIR)/filled_shift.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # the same on the respin: its changed database before fill, and its final one
 .PHONY: respin-fill-timing
 respin-fill-timing: $(RESPIN_DIR)/fill_timing.txt
 
 # flow/report_timing.tcl writes unfilled_MODE.txt beside the copy of the database
-$(RESPIN_DIR)/unfilled_%.txt: $(RESPIN_FINAL)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc
+$(RESPIN_DIR)/unfilled_%.txt: $(RESPIN_FINAL)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl $$(call mode_sdc,$$*)
 	cp $(RESPIN_ECO_ODB) $(RESPIN_DIR)/unfilled.odb
-	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
+	MODE=$* SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$(RESPIN_DIR)/unfilled.odb,$(RESPIN_DIR)/report_unfilled_$*.log)
 
-$(RESPIN_DIR)/filled_%.txt: $(RESPIN_FINAL)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl constraints/$(DESIGN).%.sdc
-	MODE=$* SDC=constraints/$(DESIGN).$*.sdc PARASITICS=extracted \
+$(RESPIN_DIR)/filled_%.txt: $(RESPIN_FINAL)/$(DESIGN).def flow/report_timing.tcl flow/extraction.tcl $$(call mode_sdc,$$*)
+	MODE=$* SDC=$(call mode_sdc,$*) PARASITICS=extracted \
 	$(call layout_script,flow/report_timing.tcl,$(RESPIN_RESULTS)/6_final.odb,$(RESPIN_DIR)/report_filled_$*.log)
 	cp $(RESPIN_RESULTS)/6_final_$*.txt $@
 
 $(RESPIN_DIR)/fill_timing.txt: $(RESPIN_DIR)/unfilled_func.txt $(RESPIN_DIR)/unfilled_shift.txt \
-	$(RESPIN_DIR)/filled_func.txt $(RESPIN_DIR)/filled_shift.txt
-	for mode in func shift; do for file in unfilled filled; do \
-		echo "$$mode $$file $$(grep -E '^(setup|hold)_wns_ns' $(RESPIN_DIR)/$${file}_$$mode.txt | tr '\n' ' ')"; \
-	done; done | tee $@
+	$(RESPIN_DIR)/filled_func.txt $(RESPIN_DIR)/filled_shift.txt scripts/check_fill_timing.py
+	rm -f $@
+	$(PYTHON_EXE) scripts/check_fill_timing.py --func $(RESPIN_DIR)/unfilled_func.txt $(RESPIN_DIR)/filled_func.txt \
+		--shift $(RESPIN_DIR)/unfilled_shift.txt $(RESPIN_DIR)/filled_shift.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# must fail: the base's figures with fill with a negative setup slack in functional mode, a negative
+# hold slack in shift mode, no hold line, a slack with its unit, a failed extraction and a missing
+# file; the base's real figures must pass
+FILL_TIMING_SELFTEST := $(BUILD)/selftest/fill_timing
+
+# $(1) case, whose file in the selftest folder stands for the figures with fill of mode $(2), $(3) a line
+# that the check must print
+define fill_timing_must_fail
+	if $(PYTHON_EXE) scripts/check_fill_timing.py $(foreach mode,func shift,--$(mode) $(FLOW_DIR)/routed_$(mode).txt \
+		$(if $(filter $(2),$(mode)),$(FILL_TIMING_SELFTEST)/$(1).txt,$(FLOW_DIR)/filled_$(mode).txt)) \
+		> $(FILL_TIMING_SELFTEST)/$(1).log; then echo "the fill timing check passed the case $(1)"; exit 1; fi
+	grep -q "$(3)" $(FILL_TIMING_SELFTEST)/$(1).log
+endef
+
+.PHONY: fill-timing-selftest
+fill-timing-selftest: $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/routed_shift.txt $(FLOW_DIR)/filled_func.txt \
+	$(FLOW_DIR)/filled_shift.txt scripts/check_fill_timing.py
+	rm -rf $(FILL_TIMING_SELFTEST)
+	mkdir -p $(FILL_TIMING_SELFTEST)
+	sed 's/^setup_wns_ns .*/setup_wns_ns -0.010/' $(FLOW_DIR)/filled_func.txt > $(FILL_TIMING_SELFTEST)/negative_setup.txt
+	$(call fill_timing_must_fail,negative_setup,func,^FAIL func setup.*: -0.010 ns with fill$$)
+	sed 's/^hold_wns_ns .*/hold_wns_ns -0.002/' $(FLOW_DIR)/filled_shift.txt > $(FILL_TIMING_SELFTEST)/negative_hold.txt
+	$(call fill_timing_must_fail,negative_hold,shift,^FAIL shift hold.*: -0.002 ns with fill$$)
+	grep -v '^hold_wns_ns ' $(FLOW_DIR)/filled_func.txt > $(FILL_TIMING_SELFTEST)/no_hold.txt
+	$(call fill_timing_must_fail,no_hold,func,^FAIL .*no_hold.txt: no hold_wns_ns$$)
+	sed 's/^setup_wns_ns .*/& ns/' $(FLOW_DIR)/filled_shift.txt > $(FILL_TIMING_SELFTEST)/unit.txt
+	$(call fill_timing_must_fail,unit,shift,^FAIL .*unit.txt:[0-9]*: unparsed line: setup_wns_ns)
+	sed 's/^extraction_faults .*/extraction_faults 1/' $(FLOW_DIR)/filled_func.txt > $(FILL_TIMING_SELFTEST)/extraction.txt
+	$(call fill_timing_must_fail,extraction,func,^FAIL .*extraction.txt: extraction_faults 1)
+	$(call fill_timing_must_fail,missing,shift,^FAIL .*missing.txt: .*No such file)
+	$(PYTHON_EXE) scripts/check_fill_timing.py --func $(FLOW_DIR)/routed_func.txt $(FLOW_DIR)/filled_func.txt \
+		--shift $(FLOW_DIR)/routed_shift.txt $(FLOW_DIR)/filled_shift.txt > $(FILL_TIMING_SELFTEST)/real.log || \
+		{ cat $(FILL_TIMING_SELFTEST)/real.log; echo "the fill timing check failed the real figures"; exit 1; }
+	@echo "fill-timing-selftest: negative slacks with fill, a missing or unread figure, a failed extraction and a"
+	@echo "missing file fail the check, and the real figures pass"
 
 # GDS and DEF for sign-off
 final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed.png
@@ -281,6 +349,12 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/skewed.txt > $(BUILD)/selftest/skewed.log 2>&1; then \
 		echo "check-targets passed a skew of 0.9 ns"; exit 1; fi
 	grep -q "FAIL pix_clk slow: skew" $(BUILD)/selftest/skewed.log
+	{ grep -v "^sram_" $(FLOW_DIR)/routed_func.txt; echo "sram_lead_ns 0.100-0.850"; echo "sram_port_spread_ns 0.450"; } \
+		> $(BUILD)/selftest/sram_lead.txt
+	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/sram_lead.txt > $(BUILD)/selftest/sram_lead.log 2>&1; then \
+		echo "check-targets passed an SRAM clock 0.85 ns ahead"; exit 1; fi
+	grep -q "FAIL SRAM clock lead" $(BUILD)/selftest/sram_lead.log
+	grep -q "FAIL two-port read clock ahead" $(BUILD)/selftest/sram_lead.log
 	sed 's/^\( *\)- spare_/\1- extra_/' $< > $(BUILD)/selftest/no_spares.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/selftest/no_spares.def > $(BUILD)/selftest/no_spares.log 2>&1; then \
 		echo "check-targets passed a design without spare cells"; exit 1; fi
@@ -398,3 +472,4 @@ include tests/review.mk
 include tests/mutants.mk
 include tests/bench_extra.mk
 include tests/formal/formal.mk
+include tests/pins.mk

@@ -14,3 +14,17 @@ export SETUP_SLACK_MARGIN = 0.15
 # maximum RC load the drivers more than the placement estimate does.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
+
+# SRAM clock advance of a speed grade (flow/clock_schedule.tcl): the read paths aim at 0.35 ns of
+# slack with placement estimates, the paths into a port keep 0.3 ns, and no pin is asked for more than
+# 0.6 ns, since the built tree leads the histogram's read clock about 0.15 ns further than asked. The read
+# port of a two-port macro is asked to lead its write port by 0.2 ns at most, which the tree built as
+# 0.35 to 0.45 ns for 0.3 asked (run R25).
+ifeq ($(SRAM_CLOCK_ADVANCE),1)
+export PRE_CTS_TCL = $(scripts)/sram_advance.tcl
+export CTS_ARGS += -latency_as_skew
+export SRAM_ADVANCE_AIM = 0.35
+export SRAM_ADVANCE_KEEP = 0.3
+export SRAM_ADVANCE_MAX = 0.6
+export SRAM_PORT_SPREAD = 0.2
+endif

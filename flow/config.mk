@@ -8,7 +8,7 @@ macros := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHP
 
 # netlist and constraints
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(project)/constraints/fusion_engine.func.sdc
+export SDC_FILE = $(project)/$(FUNC_SDC)
 export SCAN_PATHS_TIMED = 1
 
 # views, slow corner for setup and fast for hold

@@ -59,16 +59,30 @@ close $report
 puts $out "unconstrained_endpoints $unconstrained"
 
 # clock latency and skew per domain, over the clock pins of registers and macros: a clock gate is
-# clocked ahead of its own registers by design, so its pin is left out of the spread
+# clocked ahead of its own registers by design, so its pin is left out of the spread. Where the SRAM
+# clocks are advanced on purpose (SRAM_CLOCK_ADVANCE), the macro pins are left out too, and their
+# lead is reported on its own.
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene > $stem.latency_$scene
     report_clock_skew -setup -scenes $scene > $stem.skew_$scene
+}
+set advanced [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] && $::env(SRAM_CLOCK_ADVANCE) eq "1"}]
+set macro_clock_pins {}
+if {$advanced} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -quiet "[$inst getName]/*_CLK"] {
+                dict set macro_clock_pins [get_full_name $pin] 1
+            }
+        }
+    }
 }
 foreach clock {pix_clk fab_clk} {
     foreach scene {slow fast} property {arrival_max_rise arrival_min_rise} {
         set early 1e9
         set late -1e9
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            if {[dict exists $macro_clock_pins [get_full_name $pin]]} continue
             set arrival [get_property $pin $property]
             if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
             set early [expr {min($early, $arrival)}]
@@ -80,6 +94,32 @@ foreach clock {pix_clk fab_clk} {
 }
 source [file join [file dirname [info script]] clock_order.tcl]
 report_sram_clock_order $stem.sram_order
+if {$advanced} {
+    source [file join [file dirname [info script]] clock_schedule.tcl]
+    report_sram_schedule $stem.sram_schedule
+    set leads {}
+    set arrivals {}
+    set report [open $stem.sram_schedule]
+    gets $report
+    while {[gets $report line] >= 0} {
+        lassign $line macro pin arrival lead
+        dict set arrivals $macro $pin $arrival
+        if {[string is double -strict $lead]} {
+            lappend leads $lead
+        }
+    }
+    close $report
+    puts $out [format "sram_lead_ns %.3f-%.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+    # lead of a two-port macro's read clock over its write clock
+    set spread 0.0
+    dict for {macro pins} $arrivals {
+        if {[dict exists $pins A_CLK] && [dict exists $pins B_CLK]} {
+            set spread [expr {max($spread, [dict get $pins B_CLK] - [dict get $pins A_CLK])}]
+        }
+    }
+    puts $out [format "sram_port_spread_ns %.3f" $spread]
+}
 
 # largest fanout on a clock net
 set block [ord::get_db_block]

@@ -434,7 +434,25 @@ def check_clocks(path, bounds):
         (passed if ok else fail)(
             f"{clock} {scene}: skew {float(skew):.3f} ns (at most {skew_limit:g}), "
             f"insertion {late:.3f} ns (at most {insertion_limit:g})")
+    # a speed grade's SRAM clocks lead their capture flops on purpose, within the plan's bound
+    if "sram_lead_ns" in figures:
+        lead = re.fullmatch(r"(-?[\d.]+)-(-?[\d.]+)", figures["sram_lead_ns"])
+        if lead is None:
+            fail(f"{path}: unparsed SRAM lead {figures['sram_lead_ns']}")
+        else:
+            ok = float(lead.group(2)) <= SRAM_LEAD_LIMIT
+            (passed if ok else fail)(
+                f"SRAM clock lead over the capture flops {float(lead.group(1)):.3f} to {float(lead.group(2)):.3f} ns "
+                f"(at most {SRAM_LEAD_LIMIT:g})")
+    if "sram_port_spread_ns" in figures:
+        spread = float(figures["sram_port_spread_ns"])
+        (passed if spread <= SRAM_SPREAD_LIMIT else fail)(
+            f"two-port read clock ahead of the write clock by {spread:.3f} ns (at most {SRAM_SPREAD_LIMIT:g})")
 
+
+# largest lead of an advanced SRAM clock pin over its capture flops, from the plan's section on the speed grade
+SRAM_LEAD_LIMIT = 0.8
+SRAM_SPREAD_LIMIT = 0.4
 
 # skew and insertion bounds by domain and corner, derived in the plan's clock tree section
 CLOCK_BOUNDS = {

@@ -3,7 +3,7 @@
 set -u
 mkdir -p build/ci
 
-steps=(signoff-bench signoff-respin-bench bench-extra bench-extra-selftest respin-bench-extra mutant-proofs mutant-proofs-selftest formal-all respin-formal-proofs ci-flow ci-flow-selftest signoff-slack early check-floorplan check-floorplan-selftest equivalence scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest status-stages macro-lef-selftest)
+steps=(signoff-bench signoff-respin-bench signoff-grade-design bench-extra bench-extra-selftest respin-bench-extra mutant-proofs mutant-proofs-selftest formal-all respin-formal-proofs ci-flow ci-flow-selftest signoff-slack early check-floorplan check-floorplan-selftest equivalence scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest status-stages macro-lef-selftest compare-pins-selftest)
 passed=0
 failed=0
 for step in "${steps[@]}"; do

@@ -76,9 +76,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_RESULTS)/6_fi
 	CORNER=$* VIEWS=$(VIEWS_DIR) SDC=$(VIEW_WORK)/model.func.sdc RCX_RULES=$(RULES_$*) \
 	$(call layout_script,flow/write_corner_views.tcl,$<,$(VIEW_WORK)/corner_$*.log)
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb constraints/$(DESIGN).%.sdc flow/write_mode_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb $$(call mode_sdc,$$*) flow/write_mode_sdc.tcl
 	mkdir -p $(VIEW_WORK)
-	SDC=constraints/$(DESIGN).$*.sdc OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
+	SDC=$(call mode_sdc,$*) OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
 
 
 # the views of both revisions, in build/views/base and build/views/respin
