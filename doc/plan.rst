@@ -885,3 +885,164 @@ and ``LANES`` takes the value in 2 to 4 that comes nearest 105,000. If the count
 lanes, the planned size is corrected, never padded, and the outline, region and channel widths are derived again
 from the frozen count with the rules above. The limit of 210,000 cells is a ceiling at twice the planned size,
 since synthesis settings alone move the count by half.
+
+Speed grade 140 MHz
+-------------------
+
+The 140 MHz grade (``fusion_engine_140``) is the base's RTL at a pixel clock of 7.142857 ns, in the base's
+outline, with the base's pins, power grid, fill rules and spare grid. Every other target is the base's, including
+the port delays of 3.1 ns in and 3.5 ns out, which are the neighbours' own delays and do not scale with the period.
+The respin provisions of section "Respin provisions" stay in the grade, so that the same metal-only change can be
+tried on it. The grade is a variant of the flow, built with ``GRADE=140`` in a build folder of its own.
+
+What differs from the base, and why:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Difference
+   * - constraints
+     - ``constraints/fusion_engine_140.func.sdc`` sets the period and the crossing bound and reads the base's
+       functional constraints. The shift mode is the base's.
+   * - synthesis
+     - The same script at the grade's period, so that the arithmetic is mapped for 7.14 ns.
+   * - floorplan, pins, grid, placement
+     - The base's scripts and settings. The starting utilization follows from the grade's own netlist.
+   * - clock tree
+     - Each SRAM clock pin is scheduled ahead of the registers before the tree is built (below). The tree's
+       settings are otherwise the base's.
+   * - routing, repair, fill, GDS
+     - The base's scripts and settings.
+
+Budgets at 7.143 ns
+~~~~~~~~~~~~~~~~~~~
+
+The period is 0.670 ns shorter than the base's. The slack of each path class in the base's sign-off (run R24, slow
+corner, functional mode) shows what each class must gain. The SRAM rows use the budget of section "Timing budgets"
+at the grade's period: 7.143 - 6.81 - 0.34 - 0.25 = -0.26 ns for the 512x64 macros and 7.143 - 6.95 - 0.34 - 0.25 =
+-0.40 ns for the two-port macros, before wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 13 44
+
+   * - Path class
+     - R24 slack at 7.8125 (ns)
+     - Same paths at 7.143 (ns)
+     - Fix
+   * - histogram read, ``A_DOUT`` to ``rdata``
+     - +0.268
+     - -0.402
+     - read clock ``A_CLK`` about 0.5 ns ahead of the registers
+   * - line store and A delay reads (512x64)
+     - +0.368 to +0.467
+     - -0.30 to -0.20
+     - ``A_CLK`` about 0.35 ns ahead
+   * - decision table reads (256x16)
+     - over +1.2
+     - over +0.5
+     - none
+   * - histogram loop (compare, increment, forward)
+     - over +1.7
+     - over +1.0
+     - none; the stepping's change is judged on the grade's layout in section "Respin on the grade"
+   * - coefficient bank read (``coef_index`` to ``coef_rdata``)
+     - +0.173
+     - -0.497
+     - synthesis and repair at the grade's period
+   * - horizontal filter (``product`` to ``pair_sum``, ``pair_sum`` to ``total``)
+     - +0.228 to +0.335
+     - -0.44 to -0.34
+     - synthesis and repair at the grade's period
+   * - vertical and horizontal coefficient to product
+     - +0.309 to +0.377
+     - -0.36 to -0.29
+     - synthesis and repair at the grade's period
+   * - table builder sums and histogram read data into the builder
+     - +0.513 to +0.611
+     - -0.16 to -0.06
+     - repair; the histogram's capture flops keep their clock, so their outgoing paths lose nothing to the advance
+   * - reset recovery, ``u_reset_sync_pix`` to the output stage
+     - +1.064
+     - +0.394
+     - none
+   * - ``a_*``, ``b_*`` in, ``out_*`` out
+     - over +1.0
+     - over +0.3
+     - none; 7.143 - 3.1 - 0.25 = 3.79 ns and 7.143 - 3.5 - 0.25 = 3.39 ns remain
+   * - between ``pix_clk`` and ``fab_clk``
+     - about +0.68
+     - about +0.01 at one period
+     - bound derived from the synchronizers (below)
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+The bound on paths between the clocks follows from the register bridge's handshake. The bridge loads the address
+and the write flag at the fabric edge that accepts a transfer, the write data one fabric edge later, and raises the
+request one fabric edge after that, so the address is stable 40 ns and the data 20 ns before the request rises.
+The pixel side samples the request into a two-flop synchronizer, registers its rising edge as ``reg_req``, and
+the control registers load the decoded access at the next edge. The first pixel edge that reads the address or data
+is therefore at least three pixel periods after the request rises. In the other direction, the read data and
+``reg_done`` are loaded at one pixel edge, the acknowledge rises at the next, and the fabric side takes the data two
+fabric edges after the acknowledge's first synchronizer flop has sampled it, at least one pixel period plus 40 ns
+later. The shortest time between launch and capture is thus 20 ns + 3 x 7.143 ns = 41.4 ns from the fabric side and
+7.143 + 40 = 47.1 ns from the pixel side. The grade bounds every crossing path to two pixel periods, 14.29 ns, with
+no hold check, which leaves more than 27 ns of that time unused. The base keeps its bound of one pixel period, so
+that its constraints are unchanged. The crossing paths are budgeted like the others and must meet the bound at the
+slow corner with the 5% derates.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Before the tree is built, ``flow/sram_advance.tcl`` times the placed design with ideal clocks and gives each SRAM
+clock pin a negative clock latency, its advance. The tree builder turns the latencies into skew
+(``-latency_as_skew``), which moves the registers' leaves later and leaves the macro pins at the front of the tree,
+and then removes them. Each pin is sized on its own, with the two-port macros' ``A_CLK`` (read) and ``B_CLK``
+(write) apart:
+
+* need: the slack that the read paths out of the pin lack against an aim of 0.35 ns. Placement estimates read these
+  paths about 0.25 ns better than the built tree does (a trial tree on the base's placement at the grade's period),
+  so the aim leaves about 0.1 ns after the tree.
+* room: the setup slack of the paths into the same port (address, data, enables, and the table builder's clear
+  write on ``B``) less 0.3 ns, and never more than 0.6 ns. The advance is the smaller of need and room. The tree
+  leads the histogram's read clock about 0.15 ns further than asked (run R25), so 0.6 ns stays within the bound on
+  the lead below.
+* spread: the read port of a two-port macro is asked to lead its write port by 0.2 ns at most. Where the read port
+  needs more, the write port is moved up with it as far as its own paths allow, and otherwise the read port is held
+  back. The tree built 0.35 to 0.45 ns where 0.3 ns was asked (run R25), so the built spread is checked on its own.
+* hold: an earlier macro clock adds hold margin on the paths into the macro. On the paths out of it, the macro's
+  clock to output at the fast corner (2.37 ns for the two-port macro) is far above any advance.
+
+The capture flops keep the registers' clock. Delaying them instead would take the advance from their outgoing
+paths, and the histogram read data into the table builder had only +0.519 ns in R24.
+
+``flow/sram_advance.tcl`` writes the sizing of each pin to ``sram_advance.txt`` in the flow's reports, and the
+routed timing report writes, per pin, its arrival, its lead over its capture flops, and the setup and hold slack
+of the paths out of and into its port (``routed_func.sram_schedule``).
+
+The skew bound of section "Clock trees" is held over the registers alone in the grade, since the macro pins are
+ahead of them on purpose, and the insertion bound of 3.0 ns counts the registers' latest arrival. Each macro's read
+clock may lead its capture flops by 0.8 ns at most, and a two-port macro's read clock may lead its write clock by
+0.4 ns at most. The floorplan check holds the routed grade to these bounds.
+
+Writes and reads across the two ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The histogram loop reads a word on ``A`` two edges after a pixel enters and writes its update on ``B`` five edges
+after it enters (section "Histogram update loop"). A later pixel of the same word is compared with the three updates
+in flight and takes the youngest of them, so the macro's read value is used only when the last write of that word
+was made at least one edge before the read. A read that would meet a write of the same word at one edge is skipped
+and forwarded. The shortest separation between a write on ``B`` and a read of the same word on ``A`` whose value is
+used is therefore one period less the read port's lead over the write port: 7.143 - 0.4 = 6.74 ns at the largest
+built spread.
+
+The kit's datasheet for the two-port macro gives each port a one-cycle access and states that the ports have no
+conflict handling. It gives no separation between ports beyond that. The plan takes the slow corner's clock to
+output, 6.62 ns, as the time within which a port's access completes, and keeps the separation above it. The same
+holds for the table builder's reads of words that its clear has written, which are at least one build cycle
+apart. The testbench's histogram runs hit one word back to back and 1, 2 and 3 cycles apart (``+test=histogram``),
+and the SRAM wrapper asserts in every run that no word is read and written at one edge. A count is still written
+within four cycles of its bin address and sees every earlier update.
