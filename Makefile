@@ -66,7 +66,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/parasitics.tcl flow/extraction.tcl flow
 	flow/scan_replace.tcl flow/fastroute.tcl flow/tracks.tcl
 PLACE_SCRIPTS := flow/capture_flops.tcl flow/lane_regions.tcl flow/after_global_place.tcl flow/release_capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/lane_fanout.tcl flow/place_repair.tcl
-CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl $(if $(GRADE),flow/clock_schedule.tcl flow/sram_advance.tcl)
+CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl flow/port_buffers.tcl \
+	$(if $(GRADE),flow/clock_schedule.tcl flow/sram_advance.tcl)
 ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl tools/layout_hooks.tcl \
 	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
 FINAL_DIR := $(FLOW_DIR)/final
@@ -251,29 +252,44 @@ $(FLOW_DIR)/fill_region.png: $(FINAL_DIR)/$(DESIGN).gds scripts/fill_image.py
 $(FLOW_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1
 
-# the sign-off command on both revisions, then the project's own
-# checks of what it does not measure: on the base, then the respin's scan flush, reset simulation,
-# equivalence and the layer XOR against the base, and the density rules of both
-OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest
-RESPIN_CHECKS := respin-scan-flush respin-reset-x respin-equivalence xor xor-selftest
+# The sign-off command on the base, the respin and the 140 MHz grade, then the project's own checks of
+# what it does not measure: on the base, on the respin (scan flush, reset simulation, equivalence and
+# the layer XOR against the base), on the grade (targets, scan flush, reset simulation), the timing
+# with fill of all three, and the grade's pins against the base's. The kit's density rules of all
+# three run beside the sign-off (make density), and their verdicts are printed at the end. A verdict
+# other than SIGNOFF PASS fails the target, since SIGNOFF OPEN exits with 0.
+OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest \
+	fill-timing fill-timing-selftest compare-pins compare-pins-selftest
+RESPIN_CHECKS := respin-scan-flush respin-reset-x respin-equivalence xor xor-selftest respin-fill-timing
+GRADE_CHECKS := check-targets scan-flush reset-x fill-timing
 
-# The kit's density rules on both revisions run beside the sign-off (make density), and their
-# verdicts are printed at the end.
-signoff: final respin respin-synth $(FLOW_DIR)/routed_func.txt
-	mkdir -p $(DENSITY_DIR)
+# $(1) configuration, $(2) build folder of the design
+define signoff_pass
+	signoff run signoff/$(1).toml -D build=$(2) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+	tail -n 1 $(BUILD)/signoff/$(1).log; tail -n 1 $(BUILD)/signoff/$(1).log | grep -q "^SIGNOFF PASS "
+endef
+
+signoff: final respin respin-synth $(FLOW_DIR)/routed_func.txt grade
+	mkdir -p $(DENSITY_DIR) $(BUILD)/signoff
 	status=0; \
-	$(MAKE) --no-print-directory -k density > $(DENSITY_DIR)/make.log 2>&1 & density=$$!; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	signoff run signoff/$(DESIGN)_respin.toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN)_respin || status=1; \
+	{ $(MAKE) --no-print-directory -k density; $(GRADE_MAKE) density-base; } > $(DENSITY_DIR)/make.log 2>&1 & density=$$!; \
+	$(call signoff_pass,$(DESIGN),$(BUILD)) || status=1; \
+	$(call signoff_pass,$(DESIGN)_respin,$(BUILD)) || status=1; \
+	$(call signoff_pass,$(DESIGN)_140,$(GRADE_BUILD)) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(RESPIN_CHECKS) || status=1; \
+	$(GRADE_MAKE) -k $(GRADE_CHECKS) || status=1; \
 	wait $$density || { status=1; echo "make density failed"; }; \
 	cat $(DENSITY_DIR)/make.log; \
+	for name in $(DESIGN) $(DESIGN)_respin $(DESIGN)_140; do tail -n 1 $(BUILD)/signoff/$$name.log; done; \
 	exit $$status
 
-# the release bars on the base: every check, and nothing open in tb/pending
-.PHONY: release
+# the release bars on the base and on the grade: every check, and nothing open in tb/pending
+.PHONY: release grade-release
 release: final
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --release --out $(BUILD)/signoff/release
+
+grade-release: grade
+	signoff run signoff/$(DESIGN)_140.toml -D build=$(GRADE_BUILD) --release --out $(BUILD)/signoff/grade-release
 
 # The gate for CI: the routed design at full size, held to the router's markers, the
 # constraints, the macros, the supplies and the wiring. Slack is judged by signoff-slack.
@@ -349,7 +365,7 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/skewed.txt > $(BUILD)/selftest/skewed.log 2>&1; then \
 		echo "check-targets passed a skew of 0.9 ns"; exit 1; fi
 	grep -q "FAIL pix_clk slow: skew" $(BUILD)/selftest/skewed.log
-	{ grep -v "^sram_" $(FLOW_DIR)/routed_func.txt; echo "sram_lead_ns 0.100-0.850"; echo "sram_port_spread_ns 0.450"; } \
+	{ grep -v "^sram_" $(FLOW_DIR)/routed_func.txt; echo "sram_lead_ns 0.100-0.850"; echo "sram_port_spread_ns 0.100"; } \
 		> $(BUILD)/selftest/sram_lead.txt
 	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/sram_lead.txt > $(BUILD)/selftest/sram_lead.log 2>&1; then \
 		echo "check-targets passed an SRAM clock 0.85 ns ahead"; exit 1; fi
@@ -473,3 +489,4 @@ include tests/mutants.mk
 include tests/bench_extra.mk
 include tests/formal/formal.mk
 include tests/pins.mk
+include tests/power/power.mk

@@ -133,3 +133,99 @@ proc report_sram_schedule {file} {
     }
     close $out
 }
+
+# A two-port macro's write clock joins its read clock's leaf after the tree is built, so that both
+# ports take one edge and a word written on one port is read on the other a whole period later.
+proc join_port_clocks {} {
+    set joined 0
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set read [$inst findITerm A_CLK]
+        set write [$inst findITerm B_CLK]
+        if {$read eq "NULL" || $write eq "NULL" || [$read getNet] eq "NULL" || [$write getNet] eq "NULL"} continue
+        set net [$read getNet]
+        set leaf [$write getNet]
+        if {$net eq $leaf} continue
+        $write disconnect
+        $write connect $net
+
+        # the write clock's own leaf buffer goes once it drives nothing
+        set loads 0
+        set driver NULL
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0 && $driver ne "NULL"} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+        }
+        incr joined
+    }
+    puts "sram clocks: $joined write clocks joined to their read clock's leaf"
+    return $joined
+}
+
+# Read paths of a macro that are still short once the tree is built: its capture flops go behind one
+# more buffer on leaves of their own, a round at a time, where the paths out of them have room. The
+# tree builds an asked advance only to about 0.2 ns either way, and the line stores' reads missed by
+# up to 0.16 ns with their capture flops' outgoing paths at 2.4 ns or more (runs R27 to R31). The
+# histograms' capture flops, whose paths into the table builder had 0.2 to 0.9 ns, are delayed only if
+# that room holds.
+proc delay_short_captures {aim room rounds} {
+    set delayed 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changes 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            lassign [macro_read_slacks $inst] read
+            if {$read >= $aim} continue
+            set flops [sram_capture_flops $inst]
+            set outgoing 1e9
+            foreach flop $flops {
+                set slack [get_property [get_pins "[$flop getName]/Q"] slack_max]
+                if {$slack ne ""} {
+                    set outgoing [expr {min($outgoing, $slack)}]
+                }
+            }
+            if {$outgoing < $room + $aim - $read} continue
+            set leaves {}
+            foreach flop $flops {
+                dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+            }
+            dict for {net group} $leaves {
+                foreach flop $group {
+                    $flop setDoNotTouch 0
+                }
+                set pins [get_pins [lmap flop $group { string cat [$flop getName] /CLK }]]
+                set buffer "sram_capture_clock_[incr ::sram_capture_buffers]"
+                insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name $buffer -net_name $buffer
+                foreach flop $group {
+                    $flop setDoNotTouch 1
+                }
+            }
+            puts [format "sram clocks: round %d, %s read %.3f ns, capture flops delayed one buffer" $round [$inst getName] $read]
+            incr changes
+        }
+        incr delayed $changes
+        if {$changes == 0} break
+        estimate_parasitics -placement
+    }
+    return $delayed
+}
+
+proc macro_read_slacks {macro} {
+    set read 1e9
+    foreach {port pin} [clock_ports $macro] {
+        set read [expr {min($read, [worst_pin_slack [port_outputs $macro $port] max])}]
+    }
+    return [list $read]
+}

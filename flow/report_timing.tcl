@@ -61,7 +61,7 @@ puts $out "unconstrained_endpoints $unconstrained"
 # clock latency and skew per domain, over the clock pins of registers and macros: a clock gate is
 # clocked ahead of its own registers by design, so its pin is left out of the spread. Where the SRAM
 # clocks are advanced on purpose (SRAM_CLOCK_ADVANCE), the macro pins are left out too, and their
-# lead is reported on its own.
+# lead is reported on its own, as are the capture flops that are delayed on purpose behind them.
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene > $stem.latency_$scene
     report_clock_skew -setup -scenes $scene > $stem.skew_$scene
@@ -83,6 +83,7 @@ foreach clock {pix_clk fab_clk} {
         set late -1e9
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
             if {[dict exists $macro_clock_pins [get_full_name $pin]]} continue
+            if {$advanced && [string match sram_capture_clock_* [get_full_name [get_nets -of_objects $pin]]]} continue
             set arrival [get_property $pin $property]
             if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
             set early [expr {min($early, $arrival)}]

@@ -451,8 +451,8 @@ def check_clocks(path, bounds):
 
 
 # largest lead of an advanced SRAM clock pin over its capture flops, from the plan's section on the speed grade
-SRAM_LEAD_LIMIT = 0.8
-SRAM_SPREAD_LIMIT = 0.4
+SRAM_LEAD_LIMIT = 1.2
+SRAM_SPREAD_LIMIT = 0.05
 
 # skew and insertion bounds by domain and corner, derived in the plan's clock tree section
 CLOCK_BOUNDS = {

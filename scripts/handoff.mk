@@ -60,9 +60,11 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_RESULTS)/6_final.odb flow/write_abstract.tcl
 
 # The timing models are written without the input drivers. The model counts the clock port's
 # driver into every arc, and the chip would then read the block's timing apart from flat timing.
-$(VIEW_WORK)/model.func.sdc: $(FUNC_SDC)
+# A grade's SDC sets its period and reads the base's, so the two are joined here.
+$(VIEW_WORK)/model.func.sdc: $(FUNC_SDC) constraints/$(DESIGN).func.sdc
 	mkdir -p $(VIEW_WORK)
-	awk '/^[[:space:]]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' $< > $@
+	{ $(if $(GRADE),grep -v '^source ' $(FUNC_SDC);) cat constraints/$(DESIGN).func.sdc; } | \
+		awk '/^[[:space:]]*set_driving_cell/ { dropped++; next } { print } END { exit !dropped }' > $@
 
 # RC corners as sign-off prices them: nominal rules at the typical corner, capacitance x1.12 at
 # the slow one and x0.88 at the fast one
@@ -81,8 +83,10 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_RESULTS)/6_final.odb $$(call mode_sdc,$$*) 
 	SDC=$(call mode_sdc,$*) OUT=$@ $(call layout_script,flow/write_mode_sdc.tcl,$<,$(VIEW_WORK)/sdc_$*.log)
 
 
-# the views of both revisions, in build/views/base and build/views/respin
+# the views of both revisions, in build/views/base and build/views/respin, and of the 140 MHz grade,
+# in build/grade140/views/base
 .PHONY: handoff
 handoff: $(FINAL_DIR)/$(DESIGN).gds $(RESPIN_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory views REVISION=base
 	$(MAKE) --no-print-directory views REVISION=respin VIEW_RESULTS=$(RESPIN_RESULTS)
+	$(GRADE_MAKE) views REVISION=base
