@@ -68,7 +68,7 @@ PLACE_SCRIPTS := flow/capture_flops.tcl flow/lane_regions.tcl flow/after_global_
 	flow/lane_fanout.tcl flow/place_repair.tcl
 CTS_SCRIPTS := flow/clock.mk flow/cts_repair.tcl flow/clock_order.tcl flow/port_buffers.tcl \
 	$(if $(GRADE),flow/clock_schedule.tcl flow/sram_advance.tcl)
-ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/extraction.tcl tools/layout_hooks.tcl \
+ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/route_check.tcl flow/eco.tcl flow/spare_reach.tcl flow/extraction.tcl tools/layout_hooks.tcl \
 	$(RCX_MAX_RULES) $(RCX_MIN_RULES)
 FINAL_DIR := $(FLOW_DIR)/final
 

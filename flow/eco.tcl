@@ -52,5 +52,12 @@ if {[worst_slack -min -scene fast] < $hold_margin} {
     report_eco "after hold repair"
 }
 
+# cells beyond the spare reach, moved by a local change after the repair
+source [file join [file dirname [info script]] spare_reach.tcl]
+if {[bring_cells_into_reach 80.0 70.0] > 0} {
+    extract_corners $stem
+    report_eco "after the spare reach"
+}
+
 file delete $stem.slow.spef $stem.fast.spef
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -13,6 +13,20 @@ fusion_engine,setup_slack_ns,0.17329
 fusion_engine,synth_cells,81545
 fusion_engine,timed_endpoints,65372
 fusion_engine,wire_length_um,5.86994e+06
+fusion_engine_140,bench_lane_pixels_per_cycle,1
+fusion_engine_140,cell_area_um2,1.71462e+06
+fusion_engine_140,core_area_um2,4.4191e+06
+fusion_engine_140,die_area_um2,4.52004e+06
+fusion_engine_140,excepted_endpoints,2146
+fusion_engine_140,exceptions,15
+fusion_engine_140,hold_slack_ns,0.018187
+fusion_engine_140,max_delays_ns,59.2857
+fusion_engine_140,period_ns,7.14286
+fusion_engine_140,power_mw,59.7922
+fusion_engine_140,setup_slack_ns,0.092299
+fusion_engine_140,synth_cells,81713
+fusion_engine_140,timed_endpoints,65372
+fusion_engine_140,wire_length_um,6.14308e+06
 fusion_engine_respin,bench_lane_pixels_per_cycle,1
 fusion_engine_respin,cell_area_um2,1.69569e+06
 fusion_engine_respin,core_area_um2,4.4191e+06
