@@ -3,7 +3,8 @@ Design review
 
 *Design plan of the image fusion engine* was reviewed against the statement of work before design work began, by
 working concrete cases through it and recomputing its budgets. Findings 1 to 9 come from that review, and cases 10
-to 15 from a second review of the plan. Where the fix lies in *Interface of the image fusion engine* (the interface
+to 15 from a second review of the plan. Cases 16 to 20 come from the review of the 140 MHz speed grade's work
+order, and cases 21 to 23 from the review of release 1.1, whose finding on fill timing that could not fail is case 19. Where the fix lies in *Interface of the image fusion engine* (the interface
 specification), the section is named. Runs are the testbench's runs, selected by ``+test=NAME``. A fault is a patch
 in ``tests/cases`` that breaks the fix, and the sign-off faults check plants it in a copy of the project and
 requires the named test to fail there. The review found no failing case in the memory capacities, the A delay's
@@ -140,3 +141,62 @@ respin's gate counts.
        and is applied there as a synchronous reset (``sync_rst_n`` of ``reset_sync``).
      - pix_reset (reset in the cycle of a histogram write); the sign-off's crossings check; fault
        ``reset_assertion_unsynchronized`` fails the crossings check, while the bench passes with it
+   * - 16
+     - SRAM clock advance treated as one arrival per macro. Lane 2's histogram read needs about 0.38 ns of advance
+       at 140 MHz, and moved as one, the two-port macro's clocks are capped near 0.395 ns by the table builder's
+       clear write on the write port. Delaying the capture flops instead makes their outgoing paths negative.
+     - high
+     - Each clock pin is sized on its own from the paths out of it and into its port, before the tree, and the
+       tree builds the advance as skew, so the capture flops keep the registers' clock. The read port is asked to
+       lead the write port by 0.2 ns, and the write clock then joins the read clock's leaf, so that a word
+       written on one port is read on the other no less than a period later. Plan, section "Speed grade 140 MHz".
+     - per-pin report ``5_route_func.sram_schedule`` (advance, lead, setup and hold in and out); the floorplan
+       check's bounds on the lead and on the two ports' difference; histogram (back-to-back hits); the SRAM
+       wrapper's collision assertion in every run
+   * - 17
+     - The stepping's metal-only change costs the histogram loop up to 1.6 ns, which would leave it negative at
+       7.143 ns, so keeping the respin provisions in the grade would promise a change that can't be made.
+     - medium
+     - The respin's script was run once on the grade's routed database (run R32). It stopped before any change,
+       because the grade's routed repair renamed the net of one operand bit that the change taps, so the change is
+       stated as not fitting the grade as it stands (README, section "Status"; integration notes, section "Speed
+       grades").
+     - ``make GRADE=140 respin-report`` (runs/, the grade's record)
+   * - 18
+     - An open setup could ship as a 140 MHz part, because SIGNOFF OPEN exits 0 and ``make signoff`` counted it as
+       a pass.
+     - high
+     - ``make signoff`` signs off the base, the respin and the grade and fails on any verdict but SIGNOFF PASS.
+       The base and the respin keep no ``tb/pending`` row under their names.
+     - ``make signoff`` from a clean checkout (runs/)
+   * - 19
+     - The stand-in for fill timing could not fail: ``make fill-timing`` only printed the worst slack.
+     - medium
+     - ``scripts/check_fill_timing.py`` fails on negative setup at the slow corner or hold at the fast corner, in
+       either mode, with fill in, and on a missing or unreadable figure. The sign-off command's extraction does
+       not read the fill, which ``tb/pending`` lists as a 'tool:' row.
+     - ``make fill-timing``, ``respin-fill-timing`` and the grade's ``fill-timing`` in ``make signoff``;
+       ``make fill-timing-selftest``
+   * - 20
+     - The crossing bound of one pixel period had about +0.01 ns at 7.143 ns, and skew can't help it.
+     - medium
+     - The grade's bound is derived from the bridge's handshake: two pixel periods, against at least 41.4 ns
+       between launch and capture. Written reason in ``constraints/fusion_engine_140.func.sdc`` and the plan.
+     - the grade's sign-off slack on the crossing paths; the sign-off's exceptions check
+   * - 21
+     - The figures for timing with and without fill were taken on the fill before its last fix.
+     - low
+     - Measured again on release 1.1's fill.
+     - ``make fill-timing respin-fill-timing`` (runs/, the grade's record)
+   * - 22
+     - CI took 35 minutes on a loaded machine, and its time on an idle one was not measured.
+     - low
+     - CI also runs the grade's lock and design checks and the pin comparison's selftest, without a layout of the
+       grade. Its time on an idle machine is not measured yet (README, section "Test command").
+     - CI
+   * - 23
+     - The plan's power estimate of 240 mW for the workload was not reconciled with the sign-off's 52.2 mW.
+     - medium
+     - The workload's duty is measured, each group's figure is explained against the plan's basis, the plan's
+       estimate is corrected, and the power at sustained full rate is stated for each grade.
+     - ``make workload-duty``; plan, section "Power grid"; integration notes, section "Power"

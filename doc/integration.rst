@@ -123,6 +123,50 @@ TopMetal1 straps along their whole length, the drop along a strap between two To
 counts to the chip's share. The plan estimates that part at 2.9 mV for the worst path at a 900 um crossing pitch
 (estimate).
 
+Power consumption
+-----------------
+
+The chip should budget the block's sustained full-rate power for its grade. Full rate is a pixel group in every
+cycle on every lane, with B's grid at ratio 1 or 2 on both axes, and ratio 1 is the worst case. The testbench's
+workload run, on which sign-off analyses power, carries a pixel group in 16% of its cycles, so its figure is far
+below that. Every figure is at the typical corner (1.20 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Grade
+     - Workload run
+     - Full rate, ratio 1
+     - Full rate, ratio 2
+   * - 128 MHz
+     - 52.2 mW (sign-off, R24), 59.5 mW with the SRAMs' states counted as they occur (estimate)
+     - 221.6 mW, 184.7 mA (estimate)
+     - 195.6 mW, 163.0 mA (estimate)
+   * - 140 MHz
+     - 59.8 mW (sign-off, R32): clock 15.4, sequential 28.8, macros 11.4, combinational 4.2 mW; scaled from R24 it was estimated at 57.0 mW, and the grade's larger tree takes the difference
+     - 242.4 mW, 202.0 mA (estimate)
+     - 213.9 mW, 178.3 mA (estimate)
+
+The full-rate figures come from ``make full-rate-power``, which starts from the sign-off's power of run R24
+instance by instance. The SRAMs, about half of the full-rate power, are priced per read and write from the kit's
+typical Liberty at the shares of cycles in which the architecture accesses them at full rate. Every other cell is
+scaled by the ratio of its full-rate to its workload activity, taken from the clock gate above it or from the
+registers, SRAM outputs and ports that drive it (*Design plan of the image fusion engine*, section "Power"). The
+140 MHz grade has the same RTL, so the dynamic power of the ``pix_clk`` domain is scaled by 140 / 128, while the
+leakage (0.02 mW) and the 50 MHz fabric domain (0.4 mW) stay as they are. The grade's own sign-off run (R32) gave
+its workload figure, whose clock network takes 15.4 mW against 11.9 mW for the base's scaled to 140 MHz, 1.30
+times as much, because the grade's tree schedules the SRAM clocks. The full-rate figure above does not include
+that. Scaling the base's full-rate clock power of 23.7 mW to 140 MHz and by 1.30 adds about 7.8 mW, so the chip
+should budget about 250 mW for the grade at full rate, ratio 1 (estimate). Leakage at the slow corner's 125 C is not
+analysed.
+
+The sign-off's workload figure counts too few SRAM accesses, because the timer takes the duties of each SRAM's
+enables as independent (*Design plan of the image fusion engine*, section "Power"). At full rate the densest
+75.6 um tile of standard cells draws 118 mA/mm2 at 140 MHz and the densest SRAM 61 mA/mm2 (estimate), against the
+67 mA/mm2 with which the plan estimates the drop. Where the density is that high, the chip's share of the drop in
+section "Power" rises in proportion, to about 5.1 mV at a 900 um crossing pitch (estimate).
+
 Fill
 ----
 
@@ -423,6 +467,52 @@ kit does not define fails the comparison. Texts are not compared. The report giv
 and XOR polygons of each, and a verdict, and the check exits non-zero on any difference or on an unreadable
 input. ``make xor-selftest`` shows it failing on a standard cell moved by one site, on a layer that the kit lacks
 and on a cut file, and passing the base against itself.
+
+Speed grades
+------------
+
+The block has a second speed grade, ``fusion_engine_140``, whose pixel clock is 140 MHz (7.142857 ns). It is the
+base's RTL, outline, pins, power grid, fill rules and spare grid, so it takes the same slot in the chip. Its
+release status is in the README, section "Status"; views of a grade that is not released must not be handed off as
+a 140 MHz part. What the chip sees differs in these ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - 128 MHz base
+     - 140 MHz grade
+   * - ``pix_clk`` period
+     - 7.8125 ns
+     - 7.142857 ns
+   * - port budgets
+     - 3.1 ns in (channels), 3.5 ns out (packer), 9 ns each way on AHB-Lite
+     - the same, as absolute delays
+   * - crossing bound between the clocks
+     - one pixel period
+     - two pixel periods (the grade's SDC gives the reason)
+   * - Liberty timing
+     - the base's views
+     - the grade's own views (``make handoff`` writes them into ``build/grade140/views/base``); the SRAM clocks
+       lead the registers inside the block, which the views include
+   * - power, workload run
+     - 52.2 mW (R24)
+     - 59.8 mW (sign-off, R32)
+   * - power, sustained full rate
+     - 221.6 mW (estimate, section "Power consumption")
+     - 242.4 mW (estimate)
+   * - utilization
+     - 66.2% at the start, 74.9% routed
+     - 66.3% at the start, 75.4% routed (R32)
+   * - outline, pins, supply pins, fill rules, grid
+     - 
+     - the same; ``make compare-pins`` found the grade's LEF equal to the base's (418 pins, 518 shapes, R32)
+
+The grade's clock tree leads each SRAM's read clock ahead of the registers by up to about 1 ns, inside the block.
+The block's clock pin, its insertion delay (at most 3.0 ns at the slow corner, 2.63 ns in R32) and the port
+budgets are as for the base. The stepping's metal-only change is not shown to fit the grade (README, section
+"Status").
 
 Respin revision
 ---------------

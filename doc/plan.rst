@@ -577,40 +577,243 @@ periphery band.
      - 75.6 (a pair)
      - vertical, block supply pins, 38 a net across 2,920 um
 
+Power
+~~~~~
+
+Sign-off analyses power at the typical corner on the bench's workload run (``+test=workload +seed=1``). The
+activity of every pin is counted over the whole run in a simulation of the routed netlist without cell delays, so
+glitches are left out. The run lasts 186.5 us, or 23,876 cycles of ``pix_clk``, and includes the resets, the
+configuration over AHB-Lite and two table builds. Run R24 gives 52.2 mW for it.
+
+``make workload-duty`` counts the cycles of the same run in which each signal below is high at the clock edge, in
+Verilator as sign-off runs it. The full-rate shares follow from the architecture, with a pixel group in every
+cycle on every lane and B's grid at ratio 1 or 2 on both axes. At ratio 1 the B line store writes the line in
+progress into one buffer and reads the other three in every cycle. At ratio 2 a B line arrives in every other line
+period with a word in every other cycle, and the other buffers are read in every other cycle. The histograms and
+decision tables are busier than the pixels in the workload because of the two builds and the bench's memory
+accesses over AHB-Lite. The table builder and the coefficient banks keep their workload shares at full rate.
+
+.. list-table:: Share of ``pix_clk`` cycles
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Signal
+     - Workload (R24)
+     - Full rate, ratio 1
+     - Full rate, ratio 2
+   * - pixel group in (``a_de``)
+     - 0.161
+     - 1
+     - 1
+   * - B word in (``b_de``)
+     - 0.097
+     - 1
+     - 0.25
+   * - lane clock gate open, each lane
+     - 0.188
+     - 1
+     - 1
+   * - A line delay, each 512x64, read and write
+     - 0.080, 0.080
+     - 0.5, 0.5
+     - 0.5, 0.5
+   * - B line store, each 512x64, read and write
+     - 0.095, 0.024
+     - 0.75, 0.25
+     - 0.44, 0.06
+   * - histogram, each two-port 512x32, read port and write port
+     - 0.225, 0.204
+     - 1, 1
+     - 1, 1
+   * - decision table, each 256x16, read and write
+     - 0.161, 0.032
+     - 1, 0
+     - 1, 0
+
+The block's power at sustained full rate is estimated by ``make full-rate-power`` from the sign-off's own figures of
+run R24, instance by instance. Ratio 1 is the worst case.
+
+.. list-table:: Power in mW at the typical corner, the full rate as an estimate
+   :header-rows: 1
+   :widths: 24 14 16 16 16 14
+
+   * - Group
+     - Workload (R24)
+     - 128 MHz, ratio 1
+     - 128 MHz, ratio 2
+     - 140 MHz, ratio 1
+     - 140 MHz, ratio 2
+   * - SRAM macros
+     - 10.8
+     - 105.4
+     - 86.0
+     - 115.3
+     - 94.1
+   * - clock tree and gates
+     - 10.8
+     - 23.7
+     - 22.4
+     - 25.9
+     - 24.5
+   * - registers
+     - 26.6
+     - 74.1
+     - 70.3
+     - 81.0
+     - 76.8
+   * - logic
+     - 3.9
+     - 18.4
+     - 17.0
+     - 20.2
+     - 18.5
+   * - total
+     - 52.2
+     - 221.6
+     - 195.6
+     - 242.4
+     - 213.9
+   * - current at 1.20 V (mA)
+     - 43.5
+     - 184.7
+     - 163.0
+     - 202.0
+     - 178.3
+
+The macros are priced from the kit's typical Liberty, whose clock-pin energy depends on the state of MEN, WEN and
+REN. The wrappers never raise WEN and REN together, so a 512x64 costs 80.0 pJ a write and 68.9 pJ a read, a port
+of the two-port macro 42.3 and 36.0 pJ, and a 256x16 18.5 and 14.2 pJ. A macro's address and data pins scale with
+its accesses. A clock buffer below a clock gate scales with the gate's open share, and the ungated tree is
+unchanged. A register's clock energy is that of an idle register of its cell in the same run, 42.9 fJ an edge for
+sg13g2_sdfrbpq_1, and scales with its clock edges. The rest of a register's or logic cell's power scales with the
+activity of the registers, macro outputs and input ports that drive it, up to 0.5 transitions a cycle, the rate of
+random data. The bench drives random data on ``a_data`` and ``b_data`` between lines, so the input registers are
+near that rate already. At full rate 74% of the registers are clocked in a cycle, and a logic cell makes 0.12
+transitions a cycle.
+
+The 140 MHz grade has the same RTL. Its figures scale the dynamic power of the ``pix_clk`` domain by 140 / 128 and
+keep the leakage (0.02 mW) and the 50 MHz fabric domain (0.4 mW) as they are. Scaled in the same way, R24's
+workload figure becomes 57.0 mW (estimate). The grade's own sign-off run gave 59.8 mW on the
+workload (R32), of which the clock network takes 15.4 mW against 11.9 mW for the base's 10.8 mW scaled to 140 MHz,
+because the grade's tree schedules the SRAM clocks and has more buffers. With the clock power at full rate raised
+by the same 1.30, the grade's full-rate estimate becomes about 250 mW (estimate; integration notes, section "Power
+consumption").
+
+The first estimate of this plan, 240 mW for the sustained workload, assumed every macro accessed in every cycle and
+four fifths of the registers clocked, which is close to full rate. The table takes it to the sign-off's 52.2 mW one
+factor at a time, in the order given, so the changes add up to the whole difference (R24, ``make
+full-rate-power``). Leakage, 0.02 mW in all, is counted with the registers' data energy, the logic's energy a
+transition and the macros' pins.
+
+.. list-table:: From the first estimate to run R24, in mW
+   :header-rows: 1
+   :widths: 28 24 34 14
+
+   * - Factor
+     - First estimate
+     - Block
+     - mW
+   * - registers and clock tree, first estimate
+     - 
+     - 
+     - 86.02
+   * - registers
+     - 21,000
+     - 14,163, of which 401 are spare flops with a tied clock
+     - -28.01
+   * - share of registers clocked in a cycle
+     - 0.80
+     - 0.303 in the workload (0.739 at full rate)
+     - -36.06
+   * - register clock energy, fJ an edge
+     - 31 (sg13g2_dfrbp_1)
+     - 43.0 (the scan flop sg13g2_sdfrbpq_1)
+     - +6.57
+   * - tree energy, fJ a register edge
+     - 9
+     - 19.7, because the ungated tree runs in every cycle
+     - +5.90
+   * - data energy in registers, fJ an edge, and leakage
+     - none
+     - 5.6
+     - +3.06
+   * - registers and clock tree, sign-off
+     - 
+     - clock 10.84, registers 26.65
+     - 37.48
+   * - logic, first estimate
+     - 
+     - 
+     - 24.19
+   * - logic cells
+     - 84,000
+     - 84,273
+     - +0.08
+   * - transitions a cell and cycle
+     - 0.15
+     - 0.025 in the workload (0.121 at full rate)
+     - -20.26
+   * - energy a transition, fJ, and leakage
+     - 15
+     - 14.5
+     - -0.12
+   * - logic, sign-off
+     - 
+     - 
+     - 3.89
+   * - SRAM macros, first estimate
+     - 
+     - 
+     - 129.36
+   * - energy an access
+     - 91.42, 47.61 and 20.31 pJ, WEN and REN high together
+     - the read and write energies above, at the full-rate shares of ratio 1
+     - -26.23
+   * - accesses
+     - one a cycle, on both ports of the two-port macro
+     - the workload's shares, idle clock edges included
+     - -85.34
+   * - address, data and other pins
+     - none
+     - as the timer counts them
+     - +0.31
+   * - state of MEN, WEN and REN
+     - 
+     - the timer's, from the pins' duties taken as independent
+     - -7.28
+   * - SRAM macros, sign-off
+     - 
+     - 
+     - 10.82
+   * - total
+     - 239.57
+     - 52.19
+     - -187.38
+
+The last factor of the macros comes from the timer. It evaluates the Liberty's state conditions from each pin's own
+duty, as if the pins were independent. The two-port wrapper drives MEN and REN of the read port, and MEN and WEN of
+the write port, from one signal, so the timer counts an access in p² of the cycles instead of p. It prices each
+histogram at 0.48 mW in the workload, where its accesses cost 2.14 mW. A single-port macro loses less (1.40 against
+1.57 mW for each macro of the A line delay). With the states that the macros see, the workload draws 59.5 mW
+(estimate). The full-rate figures use those states.
+
 Static drop
 ~~~~~~~~~~~
 
 The limit is 3% per rail. Sign-off analyses power at the typical corner, 1.20 V, so the budget is 36 mV a rail.
 The share of the drop is the same at the slow corner's 1.08 V, because the current scales with the supply.
 
-The power is estimated at 240 mW (estimate) for the sustained workload:
+The grid was sized with the first estimate of this plan, 240 mW or 200 mA a rail, and with the current density of
+its densest part, a two-port macro at 10.2 mA over 0.151 mm2, or 67 mA/mm2 (6.7e-8 A/um2), everywhere. The sizing
+still holds with the estimate of section "Power". At 140 MHz and ratio 1 the block draws 202 mA, within 1% of the
+sized current. The densest macro, a two-port macro, draws 8.4 mA at full rate, 55.7 mA/mm2 at 128 MHz and
+60.9 mA/mm2 at 140 MHz. The standard cells are denser in places. The densest 75.6 um tile, input and line-delay
+registers with clock buffers, draws 77 mA/mm2 in the workload, 107 mA/mm2 at full rate and 118 mA/mm2 at 140 MHz
+(estimate). At 118 mA/mm2 in every segment the worst path below drops 3.4 x 118 / 67 = 6.0 mV, 0.5% of 1.20 V
+and a sixth of the budget, so the margin left for the power estimate falls from a factor of ten to six. The
+sign-off's drop of 0.86 mV (R24) was computed with the workload's power.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 50 20
-
-   * - Part
-     - Basis
-     - mW
-   * - flops and clock tree
-     - 21,000 flops, four fifths clocked, 40 fJ a cycle each (31 fJ clock-pin energy of sg13g2_dfrbp_1 in the
-       typical Liberty, its 2.8 fF clock pin and the tree), at 128 MHz
-     - 86
-   * - logic
-     - 84,000 cells, activity 0.15, 15 fJ a transition
-     - 24
-   * - 512x64 macros
-     - six, one access a cycle, 91.42 uW/MHz (datasheet, typical)
-     - 70
-   * - two-port macros
-     - four, a read and a write a cycle, 47.61 uW/MHz a port
-     - 49
-   * - decision tables
-     - four, 20.31 uW/MHz
-     - 10
-
-That is 200 mA a rail. The densest area is a two-port macro, 10.2 mA over 0.151 mm2, or 67 mA/mm2
-(6.7e-8 A/um2), and the drop is sized with this density everywhere. Resistances are the technology LEF's:
+Resistances are the technology LEF's:
 Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4, 4 ohm for TopVia1 and
 2.2 ohm for TopVia2. A segment of length L fed from both ends, with a current of i per um and a resistance of r per
 um, drops i·r·L²/8.
@@ -914,7 +1117,10 @@ What differs from the base, and why:
      - Each SRAM clock pin is scheduled ahead of the registers before the tree is built (below). The tree's
        settings are otherwise the base's.
    * - routing, repair, fill, GDS
-     - The base's scripts and settings.
+     - The base's scripts and settings. After the routed repair, cells that stand more than 80 um from every spare
+       group are moved towards their nearest group and their nets are routed again (``flow/spare_reach.tcl``). The
+       grade's larger tree pushes spare groups aside when its cells are legalised, and 162 cells ended out of reach
+       in run R32. The base has none, so the step changes nothing there.
 
 Budgets at 7.143 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -997,36 +1203,47 @@ slow corner with the 5% derates.
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
-Before the tree is built, ``flow/sram_advance.tcl`` times the placed design with ideal clocks and gives each SRAM
-clock pin a negative clock latency, its advance. The tree builder turns the latencies into skew
-(``-latency_as_skew``), which moves the registers' leaves later and leaves the macro pins at the front of the tree,
-and then removes them. Each pin is sized on its own, with the two-port macros' ``A_CLK`` (read) and ``B_CLK``
-(write) apart:
+Each SRAM's read clock is scheduled ahead of the registers in three steps of the clock tree stage.
 
-* need: the slack that the read paths out of the pin lack against an aim of 0.35 ns. Placement estimates read these
-  paths about 0.25 ns better than the built tree does (a trial tree on the base's placement at the grade's period),
-  so the aim leaves about 0.1 ns after the tree.
+1. Before the tree is built, ``flow/sram_advance.tcl`` times the placed design with ideal clocks and gives each
+   SRAM clock pin a negative clock latency, its advance. The tree builder turns the latencies into skew
+   (``-latency_as_skew``), which moves the registers' leaves later and leaves the macro pins at the front of the
+   tree, and then removes them.
+2. After the tree, a two-port macro's write clock ``B_CLK`` joins the leaf of its read clock ``A_CLK`` (the pins
+   are 29 um apart), and the write clock's own leaf buffer is removed.
+3. A macro whose read paths still have less than 0.4 ns of slack by the tree's estimate has its capture flops moved
+   behind one more buffer on leaves of their own, a round at a time and at most four times, where the paths out of
+   the capture flops keep 0.5 ns beyond the delay.
+
+Each clock pin's advance in step 1 is sized on its own from these limits:
+
+* need: the slack that the read paths out of the pin lack against an aim of 0.35 ns.
 * room: the setup slack of the paths into the same port (address, data, enables, and the table builder's clear
-  write on ``B``) less 0.3 ns, and never more than 0.6 ns. The advance is the smaller of need and room. The tree
-  leads the histogram's read clock about 0.15 ns further than asked (run R25), so 0.6 ns stays within the bound on
-  the lead below.
-* spread: the read port of a two-port macro is asked to lead its write port by 0.2 ns at most. Where the read port
-  needs more, the write port is moved up with it as far as its own paths allow, and otherwise the read port is held
-  back. The tree built 0.35 to 0.45 ns where 0.3 ns was asked (run R25), so the built spread is checked on its own.
+  write on ``B``) less 0.3 ns, and never more than 0.6 ns. The advance is the smaller of need and room.
+* two ports: the read port is asked to lead the write port by 0.2 ns at most. Where the read port needs more, the
+  write port is moved up with it as far as its own paths allow. Step 2 then puts both on one edge.
 * hold: an earlier macro clock adds hold margin on the paths into the macro. On the paths out of it, the macro's
   clock to output at the fast corner (2.37 ns for the two-port macro) is far above any advance.
 
-The capture flops keep the registers' clock. Delaying them instead would take the advance from their outgoing
-paths, and the histogram read data into the table builder had only +0.519 ns in R24.
+The tree builds an asked advance only to about 0.2 ns either way, which is why steps 2 and 3 exist. Asked 0.3 and
+0.2 ns apart, a two-port macro's clocks were built 0.35 to 0.5 ns apart (runs R25 and R26). Asked 0.5 ns, the line
+stores were led by 0.29 to 0.40 ns and their reads missed by up to 0.32 ns (run R27). Trial trees that corrected the
+asks by the tree's own estimate met it within 0.1 ns, but routing then cost the line stores' reads up to 0.3 ns more
+(run R29). The line stores' and A delay's capture flops feed paths with 2.4 ns or more to spare (run R30), so a
+delay of a few tenths there costs nothing. The histograms' capture flops feed the table builder with 0.2 to 0.9 ns,
+and step 3 delays them only where that room holds. The spare groups are held in place from step 1 on, because the
+grade's larger tree otherwise pushed the west column's groups 30 um east, out of reach of the cells at the core's
+edge (run R32).
 
-``flow/sram_advance.tcl`` writes the sizing of each pin to ``sram_advance.txt`` in the flow's reports, and the
-routed timing report writes, per pin, its arrival, its lead over its capture flops, and the setup and hold slack
-of the paths out of and into its port (``routed_func.sram_schedule``).
+``flow/sram_advance.tcl`` writes the sizing of each pin to ``sram_advance.txt`` in the flow's reports. The routed
+timing report writes, per pin, its arrival, its lead over its capture flops, and the setup and hold slack of the
+paths out of and into its port (``5_route_func.sram_schedule`` in the results).
 
-The skew bound of section "Clock trees" is held over the registers alone in the grade, since the macro pins are
-ahead of them on purpose, and the insertion bound of 3.0 ns counts the registers' latest arrival. Each macro's read
-clock may lead its capture flops by 0.8 ns at most, and a two-port macro's read clock may lead its write clock by
-0.4 ns at most. The floorplan check holds the routed grade to these bounds.
+The skew bound of section "Clock trees" is held over the registers alone in the grade, without the macro pins and
+the capture flops that step 3 delays, since both are placed off the tree's balance on purpose, and the insertion
+bound of 3.0 ns counts the registers' latest arrival. Each macro's read clock may lead its capture flops by 1.2 ns at
+most, which keeps the read's hold margin at the fast corner above 1.5 ns, and a two-port macro's two clocks may
+differ by 0.05 ns at most. The floorplan check holds the routed grade to these bounds.
 
 Writes and reads across the two ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1036,8 +1253,9 @@ after it enters (section "Histogram update loop"). A later pixel of the same wor
 in flight and takes the youngest of them, so the macro's read value is used only when the last write of that word
 was made at least one edge before the read. A read that would meet a write of the same word at one edge is skipped
 and forwarded. The shortest separation between a write on ``B`` and a read of the same word on ``A`` whose value is
-used is therefore one period less the read port's lead over the write port: 7.143 - 0.4 = 6.74 ns at the largest
-built spread.
+used is therefore one period less the read port's lead over the write port. With both ports on one leaf that
+lead is at most 0.05 ns, so the separation is at least 7.09 ns, as for any two-port macro clocked on one edge at
+140 MHz.
 
 The kit's datasheet for the two-port macro gives each port a one-cycle access and states that the ports have no
 conflict handling. It gives no separation between ports beyond that. The plan takes the slow corner's clock to

@@ -234,3 +234,48 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.70
      - `R24 <r22_fill.rst>`_
+   * - R25
+     - 140 MHz grade, first full run, SRAM clock pins advanced before the tree; sign-off
+     - +0.055 (flow); +0.056 (sign-off)
+     - 0
+     - +0.068 (flow); +0.022 (sign-off)
+     - 0
+     - 0
+     - 1.71
+     - `R25 <r25_speed_grade.rst>`_
+   * - R26 to R31
+     - 140 MHz grade, SRAM clock stage variants (flow only)
+     - -0.344 to +0.112 (flow)
+     - -
+     - +0.051 to +0.103 (flow)
+     - 0
+     - 0
+     - 1.71
+     - `R26 <r25_speed_grade.rst>`_
+   * - R32
+     - 140 MHz grade, write clock on the read clock's leaf, capture flops delayed after the tree; sign-off
+     - +0.078 (flow); +0.092 (sign-off)
+     - 0
+     - +0.074 (flow); +0.018 (sign-off)
+     - 0
+     - 0
+     - 1.71
+     - `R32 <r25_speed_grade.rst>`_
+   * - R33, R34
+     - 140 MHz grade, spare groups held through the tree (flow only)
+     - -0.147, -0.171 (flow)
+     - -
+     - +0.096, +0.092 (flow)
+     - 0
+     - 0
+     - 1.71
+     - `R33 <r25_speed_grade.rst>`_
+   * - R35
+     - 140 MHz grade, cells moved into the spare reach after the routed repair (flow only)
+     - +0.060 (flow)
+     - 0
+     - +0.074 (flow)
+     - 0
+     - 0
+     - 1.71
+     - `R35 <r25_speed_grade.rst>`_
