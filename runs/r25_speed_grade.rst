@@ -122,6 +122,11 @@ insertion 2.634 and 1.084 ns, SRAM leads 0.007 to 1.032 ns (at most 1.2), two-po
 +0.051 ns with it, hold +0.074 and +0.073 ns, shift hold +0.018 ns), and PINS PASS against the base (418 pins, 518
 shapes).
 
+R35's routed layout does not differ visibly from the base's (README picture, R22):
+
+.. image:: images/r35_grade_routed.png
+   :width: 480
+
 R33 held the spare groups in place through the tree, which changed the tree and lost two histogram reads. R35
 leaves the tree as in R32 and moves the cells instead, after the routed repair (``flow/spare_reach.tcl``): 162
 cells moved by up to 33 um, among them capture flops of the 512x64 macros and their delayed clock buffers, none
