@@ -279,3 +279,12 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.71
      - `R35 <r25_speed_grade.rst>`_
+   * - R36
+     - make signoff, make release and make grade-release from a clean checkout of 0b95063; release 1.2
+     - +0.059 (grade, sign-off); +0.173 (base)
+     - 0
+     - +0.018 (grade, sign-off); +0.040 (base)
+     - 0
+     - 0
+     - 1.71 (grade)
+     - `R36 <r25_speed_grade.rst>`_

@@ -196,5 +196,31 @@ Both tables end in FILL TIMING PASS. The self-test failed the check on six bad i
 negative shift hold, a missing hold line, a value with a unit, an extraction fault, a missing file) and passed it
 on the real figures. R22's shift hold with fill, +0.037 ns, was taken on the fill before its last fix.
 
-Not run on the grade: ``make release`` equivalents, the DRC with the kit's extra rules, the equivalence of its
-routed netlist with the RTL outside the sign-off, and a ``make signoff`` from a clean checkout.
+R36: make signoff and the releases from a clean checkout
+--------------------------------------------------------
+
+R36 is ``make signoff`` in a clean checkout of 0b95063 with an empty ``build/``, then ``make release`` and ``make
+grade-release`` in the same checkout, started as soon as the builds were done. All three builds took 15 minutes.
+The base's and the respin's DEFs equal release 1.1's (md5 e2620d3c and ff585740), and the grade's equals R35's
+(99c182a5), so R35's layout is what the committed flow builds.
+
+.. code-block:: text
+
+   SIGNOFF PASS fusion_engine: 31 passed; not applicable: frozen, rebuilt, levels              (make signoff)
+   Killed                                                                                       (make signoff, respin)
+   SIGNOFF PASS fusion_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults  (make signoff)
+   SIGNOFF PASS fusion_engine: 31 passed; not applicable: frozen, rebuilt, levels              (make release, 1,905 s)
+   SIGNOFF PASS fusion_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults  (make grade-release, 1,731 s)
+   SIGNOFF PASS fusion_engine_respin: 31 passed; not applicable: rebuilt, levels, faults       (run again alone)
+
+The respin's sign-off inside ``make signoff`` was killed by the kernel for want of memory (15 GB at its end), while
+``make release``, ``make grade-release`` and the density runs went beside it; the machine has 48 GB. It was run
+again alone in the same checkout, with the command that ``make signoff`` runs. ``make signoff`` itself therefore
+ended with a failure.
+
+The grade's worst setup path at the slow corner is the A delay's read, ``u_a_line_delay.u_a_delay0.u_macro``
+``A_DOUT[35]`` to ``rdata[35]``, +0.059 ns, and its worst hold is the removal of ``fab_rst_n`` at
+``u_reset_sync_fab.release_meta``, +0.018 ns (shift mode, fast corner); the worst functional hold is +0.052 ns.
+
+Not run on the grade: the DRC with the kit's extra rules (started on R35's GDS and stopped after 15 minutes to free
+memory for the sign-off), and ``make equivalence`` outside the sign-off's own equivalence check.
