@@ -365,10 +365,10 @@ check-targets-selftest: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt
 	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/skewed.txt > $(BUILD)/selftest/skewed.log 2>&1; then \
 		echo "check-targets passed a skew of 0.9 ns"; exit 1; fi
 	grep -q "FAIL pix_clk slow: skew" $(BUILD)/selftest/skewed.log
-	{ grep -v "^sram_" $(FLOW_DIR)/routed_func.txt; echo "sram_lead_ns 0.100-0.850"; echo "sram_port_spread_ns 0.100"; } \
+	{ grep -v "^sram_" $(FLOW_DIR)/routed_func.txt; echo "sram_lead_ns 0.100-1.300"; echo "sram_port_spread_ns 0.100"; } \
 		> $(BUILD)/selftest/sram_lead.txt
 	if $(CHECK_FLOORPLAN) --def $< --timing $(BUILD)/selftest/sram_lead.txt > $(BUILD)/selftest/sram_lead.log 2>&1; then \
-		echo "check-targets passed an SRAM clock 0.85 ns ahead"; exit 1; fi
+		echo "check-targets passed an SRAM clock 1.3 ns ahead"; exit 1; fi
 	grep -q "FAIL SRAM clock lead" $(BUILD)/selftest/sram_lead.log
 	grep -q "FAIL two-port read clock ahead" $(BUILD)/selftest/sram_lead.log
 	sed 's/^\( *\)- spare_/\1- extra_/' $< > $(BUILD)/selftest/no_spares.def

@@ -215,8 +215,11 @@ The base's and the respin's DEFs equal release 1.1's (md5 e2620d3c and ff585740)
 
 The respin's sign-off inside ``make signoff`` was killed by the kernel for want of memory (15 GB at its end), while
 ``make release``, ``make grade-release`` and the density runs went beside it; the machine has 48 GB. It was run
-again alone in the same checkout, with the command that ``make signoff`` runs. ``make signoff`` itself therefore
-ended with a failure.
+again alone in the same checkout, with the command that ``make signoff`` runs. The target check's self-test also
+failed in ``make signoff``: its case of an SRAM clock 0.85 ns ahead was written when the lead bound was 0.8 ns and
+no longer exceeded the plan's final 1.2 ns. With the case at 1.3 ns (the next commit) it passed in the same
+checkout. Every other project check passed. ``make signoff`` itself therefore ended with a failure, after 113
+minutes.
 
 The grade's worst setup path at the slow corner is the A delay's read, ``u_a_line_delay.u_a_delay0.u_macro``
 ``A_DOUT[35]`` to ``rdata[35]``, +0.059 ns, and its worst hold is the removal of ``fab_rst_n`` at
