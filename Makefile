@@ -83,7 +83,7 @@ include flow/respin/respin.mk
 include scripts/handoff.mk
 
 .PHONY: all flow synth floorplan place reports early check-floorplan check-floorplan-selftest clean \
-	cts route final signoff ci-flow ci-flow-selftest equivalence signoff-bench signoff-slack ci check-targets check-targets-selftest
+	cts route final signoff ci-flow ci-flow-selftest equivalence signoff-bench signoff-slack ci check-targets check-targets-selftest ci-prepare
 all: final respin
 
 flow: place reports check-floorplan
@@ -353,6 +353,9 @@ signoff-bench: $(MACRO_LEFS)
 # continuous integration: every step above that a clean checkout can run, each reported
 ci:
 	bash scripts/ci.sh
+
+# the inputs that steps of several lanes of CI read: the macro LEFs and the respin's sources
+ci-prepare: $(MACRO_LEFS) respin-src
 
 # the routed design held to the same targets, with spare cells, wiring layers and clock trees
 check-targets: $(FINAL_DIR)/$(DESIGN).def $(FLOW_DIR)/routed_func.txt

@@ -1,25 +1,66 @@
 #!/usr/bin/env bash
-# the steps of continuous integration, each a make target; a step that can't run fails
+# The steps of continuous integration, each a make target; a step that can't run fails.
+# The inputs that several steps share are made first. Then three lanes run side by side, each
+# step of a lane in order: the front end (bench, mutants), the model checker's proofs, and the
+# layout. Once the layout is final, the sign-off slack runs beside the layout's other checks. No
+# two lanes make the same file. Every step is reported, in the order below, with its time.
 set -u
 mkdir -p build/ci
+rm -f build/ci/*.result
 
-steps=(signoff-bench signoff-respin-bench signoff-grade-design bench-extra bench-extra-selftest respin-bench-extra mutant-proofs mutant-proofs-selftest formal-all respin-formal-proofs ci-flow ci-flow-selftest signoff-slack early check-floorplan check-floorplan-selftest equivalence scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest status-stages macro-lef-selftest compare-pins-selftest)
+prepare=(ci-prepare)
+front=(signoff-bench signoff-respin-bench signoff-grade-design bench-extra bench-extra-selftest
+  respin-bench-extra mutant-proofs mutant-proofs-selftest macro-lef-selftest)
+formal=(ci-formal)
+layout=(ci-flow ci-flow-selftest final)
+slack=(signoff-slack)
+checks=(early check-floorplan check-floorplan-selftest equivalence scan-flush scan-flush-selftest reset-x
+  reset-x-selftest check-targets check-targets-selftest status-stages compare-pins-selftest)
+
+# runs the steps in order; each leaves build/ci/STEP.result with its verdict and time
+run_steps() {
+  local step start result
+  for step in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+      result=PASS
+    else
+      result=FAIL
+    fi
+    echo "$result  $step  $(( $(date +%s) - start )) s" > "build/ci/$step.result"
+  done
+}
+
+begin=$(date +%s)
+run_steps "${prepare[@]}"
+run_steps "${front[@]}" &
+front_pid=$!
+run_steps "${formal[@]}" &
+formal_pid=$!
+{
+  run_steps "${layout[@]}"
+  run_steps "${slack[@]}" &
+  run_steps "${checks[@]}"
+  wait
+} &
+layout_pid=$!
+wait $front_pid $formal_pid $layout_pid
+
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
-    result=PASS
-    passed=$((passed + 1))
+for step in "${prepare[@]}" "${front[@]}" "${formal[@]}" "${layout[@]}" "${slack[@]}" "${checks[@]}"; do
+  if [ -f "build/ci/$step.result" ]; then
+    line=$(cat "build/ci/$step.result")
   else
-    result=FAIL
-    failed=$((failed + 1))
+    line="FAIL  $step  not run"
   fi
-  echo "$result  $step  $(( $(date +%s) - start )) s"
-  if [ "$result" = FAIL ]; then
-    tail -n 40 "build/ci/$step.log"
-  fi
+  echo "$line"
+  case "$line" in
+    PASS*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)); tail -n 40 "build/ci/$step.log" 2>/dev/null ;;
+  esac
 done
 
+echo "wall time $(( $(date +%s) - begin )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

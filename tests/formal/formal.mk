@@ -15,7 +15,7 @@ FORMAL_JOBS ?= 8
 
 include $(wildcard tests/formal/*/proof.mk)
 
-.PHONY: formal-proofs formal-proofs-selftest formal-all respin-formal-proofs
+.PHONY: formal-proofs formal-proofs-selftest formal-all respin-formal-proofs ci-formal ci-formal-base ci-formal-respin
 
 formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOFS)))
 
@@ -28,6 +28,19 @@ formal-all:
 # the same proofs on the respin's patched RTL
 respin-formal-proofs: respin-src
 	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
+
+# For CI: the proofs of both revisions under one job server, the base's self-tests first, since
+# the longest runs are among them. The respin's sources are made beforehand (make ci-prepare),
+# so that this lane does not make them while another lane reads them.
+ci-formal:
+	test -f $(RESPIN_DIR)/src.done
+	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) ci-formal-base ci-formal-respin
+
+ci-formal-base:
+	$(MAKE) --no-print-directory formal-proofs-selftest formal-proofs
+
+ci-formal-respin:
+	$(MAKE) --no-print-directory formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
 
 .SECONDEXPANSION:
 $(FORMAL_DIR)/%/result.txt: $$(wildcard tests/formal/$$(FOLDER_$$*)/*) $$(PATCH_$$*) $$(WRAP_$$*) $$(wildcard $$(FORMAL_RTL)/*.sv) $(wildcard tests/formal/models/*) tests/formal/rename_modules.py
