@@ -40,7 +40,10 @@ respin-synth: $(RESPIN_NETLIST)
 $(RESPIN_DIR)/rtl.sha256: $(RESPIN_DIR)/src.done FORCE
 	$(call content_stamp,$@,$(RESPIN_SRC)/rtl/*.sv)
 
-$(RESPIN_NETLIST): RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_SRC)/design.json)
+# the patched design's files, which its design.json names under build/respin, in this build's respin
+# folder (another for a speed grade)
+RESPIN_RTL_FILES = $(subst build/respin/,$(RESPIN_DIR)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_SRC)/design.json))
+$(RESPIN_NETLIST): RTL_FILES = $(RESPIN_RTL_FILES)
 $(RESPIN_NETLIST): SYNTH_DIR = $(RESPIN_SYNTH_DIR)
 $(RESPIN_NETLIST): $(RESPIN_DIR)/rtl.sha256 $(FUNC_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)

@@ -52,13 +52,44 @@ proc find_flop {pattern} {
     }
     return [lindex $found 0]
 }
-proc find_net {name} {
+# the net of that unescaped name, or "" where there is none
+proc net_named {name} {
     foreach net [[ord::get_db_block] getNets] {
         if {[unescaped [$net getName]] eq $name} {
             return $net
         }
     }
-    error "respin: no net $name"
+    return ""
+}
+proc find_net {name} {
+    set net [net_named $name]
+    if {$net eq ""} {
+        error "respin: no net $name"
+    }
+    return $net
+}
+# The input net of the inverter that drives a net in the synthesized netlist (SYNTH_NETLIST), or an
+# error where its driver is no inverter. The routed repair may take out an inverter pair, and the
+# net between the two then no longer stands in the layout, while the inverter's input, its
+# complement, does.
+proc synthesized_inverter_input {name} {
+    if {![info exists ::env(SYNTH_NETLIST)]} {
+        error "respin: no net $name, and no synthesized netlist (SYNTH_NETLIST) to trace it in"
+    }
+    set channel [open $::env(SYNTH_NETLIST)]
+    set text [read $channel]
+    close $channel
+    set at [string first ".Y(\\$name )" $text]
+    if {$at < 0} {
+        error "respin: no net $name, and no cell drives it in $::env(SYNTH_NETLIST)"
+    }
+    set start [expr {[string last ";" $text $at] + 1}]
+    set end [string first ";" $text $at]
+    set cell [string range $text $start $end]
+    if {![regexp {^\s*(sg13g2_inv_\d+)\s} $cell -> master] || ![regexp {\.A\(\\?(\S+?) ?\)} $cell -> input]} {
+        error "respin: no net $name, and its driver in the synthesized netlist is no inverter: [string trim $cell]"
+    }
+    return $input
 }
 proc output_net {inst pin} {
     set net [[$inst findITerm $pin] getNet]
@@ -200,9 +231,36 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set inv [inst ${spare}_inva]
     set nand2 [inst ${spare}_nand2a]
     for {set bit 0} {$bit < 16} {incr bit} {
-        set net [find_net "$prefix.count_value\[$bit\]"]
+        set name "$prefix.count_value\[$bit\]"
+        set net [net_named $name]
         set gate [lindex $nand4 [expr {$bit / 4}]]
-        wire $gate [lindex {A B C D} [expr {$bit % 4}]] [tap $net $gate] saturation
+        if {$net ne ""} {
+            wire $gate [lindex {A B C D} [expr {$bit % 4}]] [tap $net $gate] saturation
+            continue
+        }
+        # The routed repair took out the inverter pair around this bit, so its complement alone
+        # stands; it comes through the free spare inverter nearest to the gate.
+        set complement [find_net [unescaped [synthesized_inverter_input $name]]]
+        set near ""
+        set best 1e9
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_\d+_\d+_inv$} [$inst getName]]} continue
+            if {[lsearch -exact [concat {*}[dict values $gates]] [$inst getName]] >= 0} continue
+            set reach [distance $inst $gate]
+            if {$reach < $best} {
+                set best $reach
+                set near $inst
+            }
+        }
+        if {$near eq ""} {
+            error "respin: no free spare inverter for $name"
+        }
+        wire $near A [tap $complement $near] saturation
+        set restored [new_net respin_lane${lane}_count_value$bit]
+        wire $near Y $restored saturation
+        wire $gate [lindex {A B C D} [expr {$bit % 4}]] $restored saturation
+        note [format "lane %d: count_value\[%d\] stands only as its complement %s in the layout, and comes through %s (%.0f um from %s)" \
+            $lane $bit [$complement getName] [$near getName] $best [$gate getName]]
     }
     set nor4_pins {A B C D}
     for {set quarter 0} {$quarter < 4} {incr quarter} {

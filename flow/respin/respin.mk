@@ -16,7 +16,7 @@ $(RESPIN_ECO_ODB): $(FINAL_DIR)/$(DESIGN).def $(RESPIN_SCRIPTS)
 	rm -rf $(RESPIN_RESULTS) $(RESPIN_REPORTS)
 	mkdir -p $(RESPIN_RESULTS) $(RESPIN_REPORTS) $(RESPIN_DIR)
 	ECO_REPORT=$(RESPIN_DIR)/eco.txt ECO_DRC=$(abspath $(RESPIN_DIR))/eco_drc.rpt ECO_ODB=$@ \
-	SCAN_CHAINS_IN=$(REPORTS)/scan_chains.txt SCAN_CHAINS_OUT=$(RESPIN_REPORTS)/scan_chains.txt \
+	SCAN_CHAINS_IN=$(REPORTS)/scan_chains.txt SCAN_CHAINS_OUT=$(RESPIN_REPORTS)/scan_chains.txt SYNTH_NETLIST=$(NETLIST) \
 	$(call layout_script,flow/respin/eco.tcl,$(RESULTS)/6_final.odb,$(RESPIN_DIR)/eco.log) || \
 		{ tail -n 20 $(RESPIN_DIR)/eco.log; exit 1; }
 
@@ -37,9 +37,10 @@ respin-report: $(RESPIN_DIR)/room.txt
 $(RESPIN_DIR)/room_%.txt: flow/respin/report.tcl flow/extraction.tcl $(RCX_MAX_RULES) $(RCX_MIN_RULES) $(FUNC_SDC)
 	mkdir -p $(RESPIN_DIR)
 	MODE=func SDC=$(FUNC_SDC) REPORT_STEM=$(abspath $(RESPIN_DIR))/room_$* \
-	$(call layout_script,flow/respin/report.tcl,$(if $(filter base,$*),$(RESULTS)/6_final.odb,$(RESPIN_RESULTS)/6_final.odb),$(RESPIN_DIR)/room_$*.log)
+	$(call layout_script,flow/respin/report.tcl,$(if $(filter base,$*),$(RESULTS)/6_final.odb,$(if $(filter eco,$*),$(RESPIN_ECO_ODB),$(RESPIN_RESULTS)/6_final.odb)),$(RESPIN_DIR)/room_$*.log)
 
 $(RESPIN_DIR)/room_base.txt: $(FINAL_DIR)/$(DESIGN).def
+$(RESPIN_DIR)/room_eco.txt: $(RESPIN_ECO_ODB)
 $(RESPIN_DIR)/room_respin.txt: $(RESPIN_FINAL)/$(DESIGN).def
 
 $(RESPIN_DIR)/room.txt: $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_respin.txt
@@ -48,7 +49,7 @@ $(RESPIN_DIR)/room.txt: $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_respin.tx
 # equivalence of the respin's routed netlist with the patched RTL, as for the base
 RESPIN_EQ_DIR := $(RESPIN_DIR)/equivalence
 .PHONY: respin-equivalence
-respin-equivalence: RTL_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_DIR)/src/design.json)
+respin-equivalence: RTL_FILES = $(RESPIN_RTL_FILES)
 respin-equivalence: $(RESPIN_FINAL)/$(DESIGN).def $(RESPIN_DIR)/synth/$(DESIGN).v
 	rm -rf $(RESPIN_EQ_DIR)
 	mkdir -p $(RESPIN_EQ_DIR)/in
@@ -65,3 +66,23 @@ respin-scan-flush: $(RESPIN_FINAL)/$(DESIGN).def
 
 respin-reset-x: $(RESPIN_FINAL)/$(DESIGN).def
 	$(MAKE) --no-print-directory reset-x SIM_NETLIST=$(RESPIN_RESULTS)/6_final.v NETLIST_SIM_DIR=$(BUILD)/verif-respin
+
+# The change on the 140 MHz grade's routed database, outside the release: the room report of the
+# changed paths on the grade before and after the change (the changed database before its last
+# stage and fill, build/grade140/respin/room_grade.txt), and the equivalence of the changed netlist
+# with the patched RTL, in the grade's build
+.PHONY: grade-respin grade-respin-run
+grade-respin:
+	$(GRADE_MAKE) grade-respin-run
+
+grade-respin-run: RTL_FILES = $(RESPIN_RTL_FILES)
+grade-respin-run: $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_eco.txt $(RESPIN_NETLIST)
+	cat $(RESPIN_DIR)/room_base.txt $(RESPIN_DIR)/room_eco.txt > $(RESPIN_DIR)/room_grade.txt
+	rm -rf $(RESPIN_DIR)/eco_equivalence
+	mkdir -p $(RESPIN_DIR)/eco_equivalence/in
+	OUT=$(abspath $(RESPIN_DIR))/eco_equivalence/eco.v \
+	$(call layout_script,flow/respin/write_netlist.tcl,$(RESPIN_ECO_ODB),$(RESPIN_DIR)/eco_equivalence/netlist.log)
+	$(PYTHON_EXE) scripts/remove_ports.py --port scan_out $(RESPIN_DIR)/eco_equivalence/eco.v > $(RESPIN_DIR)/eco_equivalence/in/net.v
+	cp -r $(RESPIN_SYNTH_DIR)/stages $(RESPIN_DIR)/eco_equivalence/in/st
+	$(call equivalence,$(RESPIN_DIR)/eco_equivalence)
+	cat $(RESPIN_DIR)/room_grade.txt
