@@ -157,11 +157,13 @@ respin's gate counts.
      - The stepping's metal-only change costs the histogram loop up to 1.6 ns, which would leave it negative at
        7.143 ns, so keeping the respin provisions in the grade would promise a change that can't be made.
      - medium
-     - The respin's script was run once on the grade's routed database (run R32). It stopped before any change,
-       because the grade's routed repair renamed the net of one operand bit that the change taps, so the change is
-       stated as not fitting the grade as it stands (README, section "Status"; integration notes, section "Speed
-       grades").
-     - ``make GRADE=140 respin-report`` (runs/, the grade's record)
+     - The respin's script was first run on the grade's routed database in run R32 and stopped before any change:
+       the grade's routed repair had taken out the inverter pair around one operand bit that the change taps. The
+       script now reads such a bit's complement, found from the synthesized netlist, through a spare inverter
+       (the base's change is byte-identical). Run on the grade (R37), the change is equivalent to the patched RTL
+       and misses setup at 7.143 ns by up to 0.474 ns, so it is stated as not fitting the grade (README, section
+       "Status"; integration notes, section "Speed grades").
+     - ``make grade-respin`` (room report and equivalence; runs/, record R37)
    * - 18
      - An open setup could ship as a 140 MHz part, because SIGNOFF OPEN exits 0 and ``make signoff`` counted it as
        a pass.

@@ -511,8 +511,9 @@ a 140 MHz part. What the chip sees differs in these ways:
 
 The grade's clock tree leads each SRAM's read clock ahead of the registers by up to about 1 ns, inside the block.
 The block's clock pin, its insertion delay (at most 3.0 ns at the slow corner, 2.63 ns in R32) and the port
-budgets are as for the base. The stepping's metal-only change is not shown to fit the grade (README, section
-"Status").
+budgets are as for the base. The stepping's metal-only change does not fit the grade: run on the grade's routed
+database (``make grade-respin``, run R37), it misses setup at 7.143 ns by up to 0.474 ns in the lanes' increment
+paths, so the grade is delivered with the base revision's function only (README, section "Status").
 
 Respin revision
 ---------------

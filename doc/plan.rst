@@ -1096,7 +1096,8 @@ The 140 MHz grade (``fusion_engine_140``) is the base's RTL at a pixel clock of 
 outline, with the base's pins, power grid, fill rules and spare grid. Every other target is the base's, including
 the port delays of 3.1 ns in and 3.5 ns out, which are the neighbours' own delays and do not scale with the period.
 The respin provisions of section "Respin provisions" stay in the grade, so that the same metal-only change can be
-tried on it. The grade is a variant of the flow, built with ``GRADE=140`` in a build folder of its own.
+tried on it. Tried on the grade's routed database (``make grade-respin``, run R37), the change misses setup by up
+to 0.474 ns in the lanes' increment paths, so it does not fit the grade. The grade is a variant of the flow, built with ``GRADE=140`` in a build folder of its own.
 
 What differs from the base, and why:
 
