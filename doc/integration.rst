@@ -501,7 +501,8 @@ a 140 MHz part. What the chip sees differs in these ways:
      - 59.8 mW (sign-off, R32)
    * - power, sustained full rate
      - 221.6 mW (estimate, section "Power consumption")
-     - 242.4 mW (estimate)
+     - 242.4 mW by ``make full-rate-power``, about 250 mW with the grade's larger clock tree (estimate, section
+       "Power consumption")
    * - utilization
      - 66.2% at the start, 74.9% routed
      - 66.3% at the start, 75.4% routed (R32)

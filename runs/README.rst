@@ -288,3 +288,13 @@ global router's count of overflowed tracks. Area is the standard-cell area witho
      - 0
      - 1.71 (grade)
      - `R36 <r25_speed_grade.rst>`_
+   * - R37
+     - make signoff (exit 0), make release and make grade-release from a clean checkout of 139cec6 on a fresh
+       machine; release 1.2; the respin on the grade; the grade's extra DRC rules; CI in lanes
+     - +0.059 (grade, sign-off); +0.173 (base); -0.474 (the respin's change on the grade)
+     - 0
+     - +0.018 (grade, sign-off); +0.040 (base)
+     - 0
+     - 0
+     - 1.71 (grade)
+     - `R37 <r37_release_1_2.rst>`_
