@@ -4,6 +4,8 @@ R25 to R36: the 140 MHz speed grade
 The grade is the base's RTL at a pixel period of 7.142857 ns (*Design plan of the image fusion engine*, section
 "Speed grade 140 MHz"), built with ``GRADE=140`` in its own build folder at eight threads. Synthesis at the
 grade's period gave 81,727 cells (the base's 81,559), so the starting utilization in the frozen core is 66.3%.
+These are the synthesis's own counts, which include the 14 SRAM macros. The sign-off's ``synth_cells`` counts the
+standard cells of the same netlist without the macros: 81,713 for the grade and 81,545 for the base (R37).
 Every run shares the synthesis, floorplan and placement of R25; R26 to R34 change only the clock tree stage and
 what follows it. The figures are the flow's routed report (``routed_func.txt``, extracted at the slow and fast
 corners as the sign-off prices them) read as each run ended. The build folders of R26 to R31 were later rebuilt

@@ -30,8 +30,16 @@ are reproducible on this machine: the final DEFs have the md5 sums of R36, that 
 equivalence with the patched RTL was proven in it. Sign-off figures: base setup +0.173 ns and hold +0.040 ns, 52.2
 mW on the workload run; respin the same slack, 52.2 mW; grade setup +0.059 ns (the A delay's read,
 ``u_a_line_delay.u_a_delay0.u_macro`` ``A_DOUT[35]`` to ``rdata[35]``), hold +0.018 ns (``fab_rst_n`` removal at
-``u_reset_sync_fab.release_meta``, shift mode, fast corner), 59.8 mW, 81,713 cells at sign-off's count. The
-grade's setup slack in ``runs/signoff.csv`` was still R32's +0.092 ns; ``signoff run
+``u_reset_sync_fab.release_meta``, shift mode, fast corner), 59.8 mW, 81,713 cells at sign-off's count.
+
+The grade's synthesized netlist of this run, the one that the sign-off read, holds 81,727 instances: 14 SRAM
+macros, 15 tie cells, 5,460 buffers and 76,238 other cells. The synthesis's own count (81,727, as in R25) includes
+the macros. The sign-off's ``synth_cells`` (81,713) counts the standard cells without the macros, and its
+``logic_cells`` (76,238) leaves out the buffers and tie cells as well. The base's netlist gives 81,559 and 81,545
+in the same two counts, and the respin's 81,615 and 81,601, so each differs by the 14 macros alone. The instances
+were counted by cell name in each netlist, and the sign-off's figures were read from its reports.
+
+The grade's setup slack in ``runs/signoff.csv`` was still R32's +0.092 ns; ``signoff run
 signoff/fusion_engine_140.toml --only slack --record`` on the same layout wrote +0.059 ns (and the same hold and
 period). Its wire length there stays R32's 6.143 m against 6.145 m now, within the record's 2%.
 
