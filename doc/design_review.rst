@@ -196,7 +196,7 @@ respin's gate counts.
      - CI also runs the grade's lock and design checks and the pin comparison's selftest, without a layout of the
        grade. Its steps run in three lanes side by side; on an idle machine it took 29.2 minutes for 27 of 27
        steps (run R37), against 66 minutes one after the other. The margin is 47 s, and the model checker's lane
-       is the critical path (README, section "Test command").
+       is the critical path (runs/, *Releases*, section "Open items of release 1.2").
      - CI
    * - 23
      - The plan's power estimate of 240 mW for the workload was not reconciled with the sign-off's 52.2 mW.

@@ -6,6 +6,9 @@ and 0.25 ns uncertainty, hold at the fast corner; before the clock tree both use
 marked "sign-off" come from the sign-off command, the others from the flow's own timing at maximum RC. Overflow is the
 global router's count of overflowed tracks. Area is the standard-cell area without fill, decap and taps.
 
+The releases, with their commits, runs, verdicts, results and open items, are described in *Releases*
+(`releases <releases.rst>`_).
+
 .. list-table::
    :header-rows: 1
 
