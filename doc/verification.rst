@@ -40,8 +40,14 @@ last 1 to 4 cycles or, now and then, longer than the ``a_de`` offset.
 B lines are placed with the lead of channel B. Line m (m >= 3) goes into the output period of the first row k with
 ny(k) + 2 >= m, and lines 0 to 2 go into three consecutive periods between the earliest period that the
 specification allows and the output period of row 0. Words of a B line arrive 0 to 4 cycles after their slot,
-drawn at random. Pixel values are drawn with a random magnitude so that every bin is reached, and both data
-buses carry random values whenever their enable is 0.
+drawn at random, except in the full-rate section of the workload run. Pixel values are drawn with a random
+magnitude so that every bin is reached, and both data buses carry random values whenever their enable is 0.
+
+Every random value comes from one generator in the testbench, one draw a statement. The order in which a simulator
+evaluates the arguments of one call is not defined, so two draws in one call would let the simulator and Verilator
+play different stimuli. Each run ends with a line that sums up its stimulus (line periods, B words and the cycles
+in which they came, and the number of draws), and ``make bench-schedule`` requires the same line from both
+simulators for every run.
 
 Faults are selected per frame: every B line from 3 on one period late, or a frame without its B frame.
 
@@ -69,9 +75,9 @@ without a transfer, and after a fabric reset two or three cycles of ERROR wait f
 Runs
 ----
 
-The runs are listed in ``design.json``. Together they take about 14 s of processor time in the simulator, as
-measured by the bench check on the RTL of run R10. The last column gives the findings of the design review that
-each run covers.
+The runs are listed in ``design.json``. Together they take 19 s in Verilator as the sign-off builds them, one
+after the other on one thread (run R38). The last column gives the findings of the design review that each run
+covers.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +87,9 @@ each run covers.
      - Specification section
      - Review finding
    * - ``test=workload,seed=1``
-     - ten frames at full rate (4 cycles before ``a_de``, 40 after) with counting on and a build between them,
-       all output bit-exact; prints ``FIGURE lane_pixels_per_cycle``
+     - ten frames of 32 groups and 12 rows at the least horizontal blanking (4 cycles before ``a_de``, 40 after)
+       with counting on and a build between them; then the full-rate section (see below); all output bit-exact;
+       prints ``FIGURE lane_pixels_per_cycle`` and the full-rate window
      - Output; Resampling; Frames and requests
      - 3
    * - ``test=ratio1,seed=2``
@@ -153,6 +160,33 @@ each run covers.
        throughout
      - Resets, fabric-domain reset
      - 5, 13
+
+Full-rate section
+~~~~~~~~~~~~~~~~~
+
+The workload run ends with the block at sustained full rate, which sign-off uses for power and static drop. Two
+frames of 12 rows of 512 groups follow each other at the least blanking of the interface specification (section
+"Figures that verification uses"): ``a_de`` rises 4 cycles into a line period of 556 cycles and falls 40 cycles
+before its end, and two line periods separate the frames. B's grid is at ratio 1 on both axes, so a B line comes in
+every line period and its 512 words come in the 512 cycles of ``a_de``, each exactly in its slot. Every pixel of
+both channels is drawn evenly from the full 16-bit range. Counting stays on, and the coefficients, floors and
+tables are those of the run's second swath. Every output pixel is compared with the model, and ``WINDOW_MISS``
+and ``BUILD_OVERLAP`` must stay 0.
+
+The window is rows 4 to 11 of the second frame, eight whole line periods (4,448 cycles), in which the line delays,
+the B line store, both filters, the histograms and the decision tables all run as they do in a long frame. The run
+prints its bounds and the share of its cycles with a pixel group and with a B word:
+
+.. code-block:: text
+
+   FIGURE full_rate_from_ns 284610.690
+   FIGURE full_rate_to_ns 319358.466
+   FIGURE full_rate_group_share 0.9209
+   FIGURE full_rate_word_share 0.9209
+
+(at 7.8125 ns, run R38; each bound is the clock edge at which the bench drives the first cycle of a line period.)
+The window leaves out the two blanking periods between frames, in which A sends no pixels, so it gives the power
+of a long frame and is an upper bound for the average over frames with blanking.
 
 Readings of the specification
 -----------------------------

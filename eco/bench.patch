@@ -6,10 +6,10 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    localparam int GUARD_OPEN = 1;
    localparam int GUARD_MIXED = 2;
 +  localparam int REVISION = 1;
+   localparam int FULL_RATE_ROWS = 12;
+   localparam int FULL_RATE_FIRST_ROW = 4;
  
-   // clocks and resets
-   real pix_period;
-@@ -170,6 +171,7 @@
+@@ -184,6 +185,7 @@
    bit_track track_miss;
    bit_track track_overlap;
    bit_track track_build;
@@ -17,7 +17,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    real pixel_fall_time;
    real pixel_rise_time;
    int pixel_resets;
-@@ -492,6 +494,8 @@
+@@ -532,6 +534,8 @@
          entry.cycle = sampled;
          entry.lane = lane;
          entry.joint = expected_joint[LANES * group + lane];
@@ -26,7 +26,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
          model.count(lane, entry.joint);
          count_log.push_back(entry);
        end
-@@ -528,6 +532,7 @@
+@@ -568,6 +572,7 @@
        track_miss.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_overlap.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_build.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
@@ -34,7 +34,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      end
    end
  
-@@ -674,7 +679,7 @@
+@@ -714,7 +719,7 @@
      ahb.read(ADDR_STATUS, data, error);
      if (error)
        fail("STATUS read got ERROR");
@@ -43,7 +43,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
        fail($sformatf("STATUS reserved bits set: %h", data));
      check_bit("ACCUMULATING", track_accumulating, t0, $realtime, data[STATUS_ACCUMULATING]);
      check_bit("PENDING", track_pending, t0, $realtime, data[STATUS_PENDING]);
-@@ -682,6 +687,7 @@
+@@ -722,6 +727,7 @@
      check_bit("FRAME_ACTIVE", track_active, t0, $realtime, data[STATUS_FRAME_ACTIVE]);
      check_bit("WINDOW_MISS", track_miss, t0, $realtime, data[STATUS_WINDOW_MISS]);
      check_bit("BUILD_OVERLAP", track_overlap, t0, $realtime, data[STATUS_BUILD_OVERLAP]);
@@ -51,7 +51,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    endtask
  
    task automatic check_control();
-@@ -716,6 +722,10 @@
+@@ -756,6 +762,10 @@
        model_overlap = 0;
        track_overlap.change(t0, $realtime, 0);
      end
@@ -62,7 +62,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    endtask
  
    // guarded memories
-@@ -1430,7 +1440,7 @@
+@@ -1513,7 +1523,7 @@
      check_some_hist(8);
  
      // a FLOOR write during a build gives each bin the old or the new floor
@@ -71,7 +71,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      other.hist = model.hist;
      other.floor_level = model.floor_level;
      control_write(32'h2);
-@@ -1931,7 +1941,7 @@
+@@ -2016,7 +2026,7 @@
      check_some_hist(16);
  
      // in the middle of a build with CLEAR, every class and count is old or new
@@ -80,7 +80,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      old_model.hist = model.hist;
      old_model.class_table = model.class_table;
      control_write(32'h6);
-@@ -2061,6 +2071,211 @@
+@@ -2146,6 +2156,211 @@
      check_all_tables();
    endtask
  
@@ -292,7 +292,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    // run
  
    initial begin
-@@ -2103,6 +2318,7 @@
+@@ -2198,6 +2413,7 @@
      track_miss = new();
      track_overlap = new();
      track_build = new();
@@ -300,7 +300,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      foreach (uncertain[lane, bin])
        uncertain[lane][bin] = 0;
      if (!$value$plusargs("test=%s", test_name))
-@@ -2110,7 +2326,7 @@
+@@ -2205,7 +2421,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random = new(seed);
@@ -309,7 +309,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      period_length = 80;
      length_jitter = 6;
      de_offset = 8;
-@@ -2154,10 +2370,14 @@
+@@ -2249,10 +2465,14 @@
        "ratio15": test_ratio('hAAAA, 3, 0, 0);
        "ratio2": test_ratio('h8000, 2, 1, 1000);
        "ratio12": test_ratio('hD555, 3, 0, 0);

@@ -8,6 +8,8 @@ module fusion_engine_tb;
   localparam int GUARD_CLOSED = 0;
   localparam int GUARD_OPEN = 1;
   localparam int GUARD_MIXED = 2;
+  localparam int FULL_RATE_ROWS = 12;
+  localparam int FULL_RATE_FIRST_ROW = 4;
 
   // clocks and resets
   real pix_period;
@@ -122,6 +124,18 @@ module fusion_engine_tb;
   bit hsync_ring[64];
   line_period history[$];
   longint de_cycles;
+  int unsigned stimulus_sum;
+  longint b_words;
+
+  // full-rate window, whole line periods from a row of one frame on
+  frame_data window_frame;
+  longint window_first;
+  longint window_periods;
+  real window_from_ns;
+  real window_to_ns;
+  longint window_cycles;
+  longint window_de_cycles;
+  longint window_b_cycles;
 
   typedef struct {
     longint    period;
@@ -239,6 +253,10 @@ module fusion_engine_tb;
     return blank;
   endfunction
 
+  function automatic int unsigned mix(int unsigned sum, int value);
+    return (sum ^ value) * 32'h0100_0193;
+  endfunction
+
   function automatic logic [15:0] noise16();
     return random.next() & 'hFFFF;
   endfunction
@@ -274,6 +292,7 @@ module fusion_engine_tb;
   task automatic drive_inputs();
     bit hsync;
     bit de;
+    bit in_window;
     logic [16*LANES-1:0] word;
     if (current == null || position >= current.length) begin
       if (pending_periods.size() > 0)
@@ -287,6 +306,17 @@ module fusion_engine_tb;
       current.start_time = $realtime;
       current.vsync_rise = current.vsync && !last_vsync;
       last_vsync = current.vsync;
+      stimulus_sum = mix(stimulus_sum, current.length);
+      stimulus_sum = mix(stimulus_sum, current.hsync_width);
+      stimulus_sum = mix(stimulus_sum, current.de_offset);
+      stimulus_sum = mix(stimulus_sum, current.row);
+      stimulus_sum = mix(stimulus_sum, current.b_line);
+      if (window_frame != null && current.frame == window_frame && current.row == FULL_RATE_FIRST_ROW) begin
+        window_first = current.index;
+        window_from_ns = $realtime;
+      end
+      if (window_first >= 0 && current.index == window_first + window_periods)
+        window_to_ns = $realtime;
       if (armed && current.vsync_rise && current.start_time > pixel_rise_time + cycles(4)) begin
         armed = 0;
         live_from = current.index + 2;
@@ -315,6 +345,12 @@ module fusion_engine_tb;
     de = current.frame != null && position >= current.de_offset &&
          position < current.de_offset + current.frame.a_width;
     a_de <= de;
+    in_window = window_first >= 0 && current.index >= window_first && current.index < window_first + window_periods;
+    if (in_window) begin
+      window_cycles++;
+      if (de)
+        window_de_cycles++;
+    end
     if (de) begin
       for (int lane = 0; lane < LANES; lane++)
         word[16*lane +: 16] = current.frame.a_group(current.row, position - current.de_offset, lane);
@@ -335,6 +371,10 @@ module fusion_engine_tb;
         word[16*lane +: 16] = current.b_frame.b_word(current.b_line, word_index, lane);
       b_de <= 1;
       word_index++;
+      b_words++;
+      stimulus_sum = mix(stimulus_sum, position);
+      if (in_window)
+        window_b_cycles++;
     end else begin
       for (int lane = 0; lane < LANES; lane++)
         word[16*lane +: 16] = noise16();
@@ -838,9 +878,11 @@ module fusion_engine_tb;
 
   task automatic random_tables(int per_lane);
     bit error;
+    int word;
     for (int lane = 0; lane < LANES; lane++)
       for (int i = 0; i < per_lane; i++) begin
-        table_write(lane, random.range(0, TABLE_WORDS - 1), random.next(), error);
+        word = random.range(0, TABLE_WORDS - 1);
+        table_write(lane, word, random.next(), error);
         if (error)
           fail("TABLE write got ERROR");
       end
@@ -907,14 +949,20 @@ module fusion_engine_tb;
 
   // cubic taps with noise and a few extreme phases
   task automatic program_coefficients(int noise, int extreme);
+    int phase;
+    int tap;
     for (int p = 0; p < PHASES; p++)
       for (int j = 0; j < TAPS; j++) begin
         model.vcoef[p][j] = smooth_tap(p, j) + random.range(-noise, noise);
         model.hcoef[p][j] = smooth_tap(p, j) + random.range(-noise, noise);
       end
     for (int i = 0; i < extreme; i++) begin
-      model.vcoef[random.range(0, PHASES - 1)][random.range(0, TAPS - 1)] = random.range(-2048, 2047);
-      model.hcoef[random.range(0, PHASES - 1)][random.range(0, TAPS - 1)] = random.range(-2048, 2047);
+      phase = random.range(0, PHASES - 1);
+      tap = random.range(0, TAPS - 1);
+      model.vcoef[phase][tap] = random.range(-2048, 2047);
+      phase = random.range(0, PHASES - 1);
+      tap = random.range(0, TAPS - 1);
+      model.hcoef[phase][tap] = random.range(-2048, 2047);
     end
     for (int i = 0; i < 2 * PHASES * TAPS; i++)
       write_register(ADDR_VCOEF + 4 * i, model.read_coef(i) & 'hFFF);
@@ -1020,7 +1068,11 @@ module fusion_engine_tb;
     frame_data frames[$];
     int unsigned status;
     real figure;
-    configure(32, 12, 'hA000, 'hCCCC, random.range(0, 'hFFFF), random.range(0, 'hFFFF), 0, 0, 40, 4);
+    int offset_x;
+    int offset_y;
+    offset_x = random.range(0, 'hFFFF);
+    offset_y = random.range(0, 'hFFFF);
+    configure(32, 12, 'hA000, 'hCCCC, offset_x, offset_y, 0, 0, 40, 4);
     length_jitter = 0;
     program_coefficients(12, 2);
     program_floors(1, 3);
@@ -1052,6 +1104,30 @@ module fusion_engine_tb;
     expect_sticky(0, 0);
     check_some_hist(16);
 
+    // sustained full rate: rows of 512 groups at the least blanking, B at ratio 1 with a word in every
+    // cycle of its lines, and counting on
+    offset_x = random.range(0, 'hFFFF);
+    offset_y = random.range(0, 'hFFFF);
+    configure(512, FULL_RATE_ROWS, 'h10000, 'h10000, offset_x, offset_y, 0, 0, 40, 4);
+    length_jitter = 0;
+    frames.delete();
+    for (int f = 0; f < 2; f++) begin
+      frames.push_back(new_frame(2));
+      frames[f].fill_uniform(random);
+      frames[f].word_jitter = 0;
+    end
+    window_frame = frames[1];
+    window_periods = FULL_RATE_ROWS - FULL_RATE_FIRST_ROW;
+    run_and_wait(frames, 4, 4);
+    expect_sticky(0, 0);
+    check_some_hist(16);
+    if (window_first < 0 || window_to_ns <= window_from_ns)
+      fail("the full-rate window was not driven");
+    $display("FIGURE full_rate_from_ns %0.3f", window_from_ns);
+    $display("FIGURE full_rate_to_ns %0.3f", window_to_ns);
+    $display("FIGURE full_rate_group_share %0.4f", real'(window_de_cycles) / real'(window_cycles));
+    $display("FIGURE full_rate_word_share %0.4f", real'(window_b_cycles) / real'(window_cycles));
+
     figure = (de_cycles > 0) ? real'(lane_matches) / real'(de_cycles) : 0.0;
     $display("FIGURE lane_pixels_per_cycle %0.4f", figure);
   endtask
@@ -1062,6 +1138,8 @@ module fusion_engine_tb;
     int a_width;
     int a_height;
     int offset;
+    int trim_height;
+    int de_offset_draw;
     a_width = random.range(12, 20);
     a_height = random.range(8, 12);
     for (int segment = 0; segment < 4; segment++) begin
@@ -1077,7 +1155,9 @@ module fusion_engine_tb;
         a_height = random.range(1, 3);
         offset = random.range(0, 'hFFFF);
       end
-      configure(a_width, a_height, step, step, offset, offset, trim, random.range(0, 1), 48, random.range(4, 12));
+      trim_height = random.range(0, 1);
+      de_offset_draw = random.range(4, 12);
+      configure(a_width, a_height, step, step, offset, offset, trim, trim_height, 48, de_offset_draw);
       if (segment == 0) begin
         program_coefficients(16, 3);
         program_floors(1, 2);
@@ -1105,7 +1185,13 @@ module fusion_engine_tb;
     int line_position;
     int row_position;
     int earlier_mismatches;
-    configure(random.range(1, 4), a_height, step, step, 0, 0, random.range(0, 1), 2, 48, random.range(4, 12));
+    int a_width;
+    int trim_width;
+    int de_offset_draw;
+    a_width = random.range(1, 4);
+    trim_width = random.range(0, 1);
+    de_offset_draw = random.range(4, 12);
+    configure(a_width, a_height, step, step, 0, 0, trim_width, 2, 48, de_offset_draw);
     for (int f = 0; f < 2; f++) begin
       frames.push_back(new_frame(2));
       frames[f].first_line_mode = 1;
@@ -1544,10 +1630,12 @@ module fusion_engine_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       hist_write(lane, 0, random.next(), error);
       hist_write(lane, HIST_WORDS - 1, random.next(), error);
-      hist_write(lane, random.range(1, HIST_WORDS - 2), random.next(), error);
+      word = random.range(1, HIST_WORDS - 2);
+      hist_write(lane, word, random.next(), error);
       table_write(lane, 0, 32'hFFFF_FFFF, error);
       table_write(lane, TABLE_WORDS - 1, random.next(), error);
-      table_write(lane, random.range(1, TABLE_WORDS - 2), random.next(), error);
+      word = random.range(1, TABLE_WORDS - 2);
+      table_write(lane, word, random.next(), error);
     end
     for (int lane = 0; lane < LANES; lane++) begin
       hist_read(lane, 0, 1, error);
@@ -2073,6 +2161,16 @@ module fusion_engine_tb;
     current = null;
     last_vsync = 0;
     de_cycles = 0;
+    stimulus_sum = 0;
+    b_words = 0;
+    window_frame = null;
+    window_first = -1;
+    window_periods = 0;
+    window_from_ns = 0.0;
+    window_to_ns = 0.0;
+    window_cycles = 0;
+    window_de_cycles = 0;
+    window_b_cycles = 0;
     lane_matches = 0;
     output_index = -1;
     output_period = null;
@@ -2170,6 +2268,8 @@ module fusion_engine_tb;
       fail($sformatf("%0d AHB protocol errors", ahb.protocol_errors));
     $display("%t test %s: %0d lane 0 pixels matched in %0d a_de cycles, %0d errors", $realtime, test_name,
              lane_matches, de_cycles, errors);
+    $display("stimulus: %0d line periods, %0d B words, checksum %08h, %0d random draws, state %08h", period_count,
+             b_words, stimulus_sum, random.draws, random.state);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -6,6 +6,7 @@ package fusion_tb_pkg;
 
   class random_source;
     int unsigned state;
+    longint draws;
 
     function new(int unsigned seed);
       state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
@@ -16,6 +17,7 @@ package fusion_tb_pkg;
     endfunction
 
     function int unsigned next();
+      draws++;
       state = state ^ (state << 13);
       state = state ^ (state >> 17);
       state = state ^ (state << 5);
@@ -61,6 +63,7 @@ package fusion_tb_pkg;
     int late_lines;
     bit no_b;
     int first_line_mode;
+    int word_jitter;
 
     // state seen by the scoreboard
     bit started;
@@ -83,6 +86,7 @@ package fusion_tb_pkg;
       late_lines = 0;
       no_b = 0;
       first_line_mode = 0;
+      word_jitter = 4;
     endfunction
 
     function void fill_random(random_source random);
@@ -90,6 +94,14 @@ package fusion_tb_pkg;
         a_pixels[i] = random.pixel();
       foreach (b_samples[i])
         b_samples[i] = random.pixel();
+    endfunction
+
+    // every pixel drawn evenly from the full 16-bit range
+    function void fill_uniform(random_source random);
+      foreach (a_pixels[i])
+        a_pixels[i] = random.next() & 'hFFFF;
+      foreach (b_samples[i])
+        b_samples[i] = random.next() & 'hFFFF;
     endfunction
 
     function int unsigned a_group(int row, int group, int lane);
@@ -160,7 +172,7 @@ package fusion_tb_pkg;
       $fatal(1, "plan: two B lines in period %0d", index);
     plan[index].b_frame = frame;
     plan[index].b_line = line;
-    schedule_words(plan[index], frame.b_width, step_x, random, 4);
+    schedule_words(plan[index], frame.b_width, step_x, random, frame.word_jitter);
   endfunction
 
   // whether every row of the previous frame still finds its lines if a line of another frame comes in period index
@@ -219,14 +231,21 @@ package fusion_tb_pkg;
     int early_end;
     int lead;
     int index;
+    int length;
+    int hsync_width;
 
     total = lead_in + trailing;
     foreach (frames[f])
       total += frames[f].a_height + ((f > 0) ? frames[f].blank_before : 0);
     plan = new[total];
-    foreach (plan[i])
-      plan[i] = new(period_length + random.range(0, length_jitter),
-                    (random.range(0, 3) == 0) ? random.range(1, de_offset + 8) : random.range(1, 4), de_offset);
+    foreach (plan[i]) begin
+      length = period_length + random.range(0, length_jitter);
+      if (random.range(0, 3) == 0)
+        hsync_width = random.range(1, de_offset + 8);
+      else
+        hsync_width = random.range(1, 4);
+      plan[i] = new(length, hsync_width, de_offset);
+    end
 
     row0 = lead_in;
     previous_row0 = -100;
