@@ -62,6 +62,13 @@ reason = "asynchronous resets, released through a two-flop synchronizer in their
 [decks]
 extra_rules = false
 
+# Power and static drop at sustained full rate: the workload run's window of eight whole line periods inside a
+# frame of rows of 512 groups at the least horizontal and vertical blanking, with B at ratio 1 and a word in
+# every cycle of its lines (design plan, section "Power")
+[power]
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
