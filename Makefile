@@ -255,11 +255,12 @@ $(FLOW_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).def
 # The sign-off command on the base, the respin and the 140 MHz grade, then the project's own checks of
 # what it does not measure: on the base, on the respin (scan flush, reset simulation, equivalence and
 # the layer XOR against the base), on the grade (targets, scan flush, reset simulation), the timing
-# with fill of all three, and the grade's pins against the base's. The kit's density rules of all
+# with fill of all three, the grade's pins against the base's, and the macros' access power with their
+# enables as the wrappers tie them (make macro-access). The kit's density rules of all
 # three run beside the sign-off (make density), and their verdicts are printed at the end. A verdict
 # other than SIGNOFF PASS fails the target, since SIGNOFF OPEN exits with 0.
 OWN_CHECKS := scan-flush scan-flush-selftest reset-x reset-x-selftest check-targets check-targets-selftest \
-	fill-timing fill-timing-selftest compare-pins compare-pins-selftest
+	fill-timing fill-timing-selftest compare-pins compare-pins-selftest macro-access macro-access-selftest
 RESPIN_CHECKS := respin-scan-flush respin-reset-x respin-equivalence xor xor-selftest respin-fill-timing
 GRADE_CHECKS := check-targets scan-flush reset-x fill-timing
 
