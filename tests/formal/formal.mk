@@ -13,13 +13,25 @@ FORMAL_PROOFS :=
 FORMAL_SELFTESTS :=
 FORMAL_JOBS ?= 8
 
+# proofs of a minute or more, longest first by their time on an idle machine
+FORMAL_LONGEST := mutant_2_needed_ignored mutant_108_slots_reach mutant_2_no_late_rule mutant_108_data_lane0 \
+	mutant_108_data_lane2 mutant_108_data_lane1 mutant_2_early mutant_2_top mutant_108_data_lane3 mutant_12_frames \
+	mutant_2_next_frame_late mutant_2_top_reach mutant_2_next_frame mutant_2 mutant_12_frames_reach \
+	mutant_108_output_any_b mutant_2_rows mutant_108_timing mutant_2_top_word_timing_dropped mutant_2_next_frame_rows \
+	mutant_2_top_height_rule_dropped mutant_108_slots_unruled
+
+# make starts the jobs of a target in the order of its list, so the longest proofs go first and the
+# short ones fill in behind them
+formal_results = $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(filter $(1),$(FORMAL_LONGEST)) \
+	$(filter-out $(FORMAL_LONGEST),$(1))))
+
 include $(wildcard tests/formal/*/proof.mk)
 
 .PHONY: formal-proofs formal-proofs-selftest formal-all respin-formal-proofs ci-formal ci-formal-base ci-formal-respin
 
-formal-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_PROOFS)))
+formal-proofs: $(call formal_results,$(FORMAL_PROOFS))
 
-formal-proofs-selftest: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result.txt,$(FORMAL_SELFTESTS)))
+formal-proofs-selftest: $(call formal_results,$(FORMAL_SELFTESTS))
 
 # proofs and self-tests side by side, each on one thread
 formal-all:
@@ -29,15 +41,19 @@ formal-all:
 respin-formal-proofs: respin-src
 	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
 
-# For CI: the proofs of both revisions under one job server, the base's self-tests first, since
-# the longest runs are among them. The respin's sources are made beforehand (make ci-prepare),
-# so that this lane does not make them while another lane reads them.
+# For CI: the proofs of both revisions under one job server, each list longest first. The respin's
+# sources are made beforehand (make ci-prepare), so that this lane does not make them while another
+# lane reads them.
+# ten jobs end the 10,100 s of proofs near the longest one (953 s), and more would only slow the
+# layout's lane beside them
+CI_FORMAL_JOBS ?= 10
+
 ci-formal:
 	test -f $(RESPIN_DIR)/src.done
-	$(MAKE) --no-print-directory -j$(FORMAL_JOBS) ci-formal-base ci-formal-respin
+	$(MAKE) --no-print-directory -j$(CI_FORMAL_JOBS) ci-formal-base ci-formal-respin
 
 ci-formal-base:
-	$(MAKE) --no-print-directory formal-proofs-selftest formal-proofs
+	$(MAKE) --no-print-directory $(call formal_results,$(FORMAL_SELFTESTS) $(FORMAL_PROOFS))
 
 ci-formal-respin:
 	$(MAKE) --no-print-directory formal-proofs FORMAL_RTL=$(RESPIN_SRC)/rtl FORMAL_DIR=$(RESPIN_DIR)/formal
