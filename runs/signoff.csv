@@ -8,7 +8,7 @@ fusion_engine,exceptions,15
 fusion_engine,hold_slack_ns,0.039684
 fusion_engine,max_delays_ns,52.8125
 fusion_engine,period_ns,7.8125
-fusion_engine,power_mw,52.1882
+fusion_engine,power_mw,208.335
 fusion_engine,setup_slack_ns,0.17329
 fusion_engine,synth_cells,81545
 fusion_engine,timed_endpoints,65372
@@ -22,7 +22,7 @@ fusion_engine_140,exceptions,15
 fusion_engine_140,hold_slack_ns,0.018187
 fusion_engine_140,max_delays_ns,59.2857
 fusion_engine_140,period_ns,7.14286
-fusion_engine_140,power_mw,59.7922
+fusion_engine_140,power_mw,234.584
 fusion_engine_140,setup_slack_ns,0.059392
 fusion_engine_140,synth_cells,81713
 fusion_engine_140,timed_endpoints,65372
@@ -36,7 +36,7 @@ fusion_engine_respin,exceptions,15
 fusion_engine_respin,hold_slack_ns,0.039684
 fusion_engine_respin,max_delays_ns,52.8125
 fusion_engine_respin,period_ns,7.8125
-fusion_engine_respin,power_mw,52.2058
+fusion_engine_respin,power_mw,208.389
 fusion_engine_respin,setup_slack_ns,0.173289
 fusion_engine_respin,synth_cells,81601
 fusion_engine_respin,timed_endpoints,65378
