@@ -148,10 +148,13 @@ Verification and power
        the proofs on the respin's sources.
    * - ``make bench-extra``, ``make respin-bench-extra``
      - the bench runs beyond the sign-off command's twelve, on the base and on the respin's sources
-   * - ``make workload-duty``, ``make full-rate-power``
-     - the workload run's duty of the pixel input, the lane clock gates and each SRAM port, and the power at
-       sustained full rate estimated from the sign-off's power (*Design plan of the image fusion engine*,
-       section "Power"), each with a self-test
+   * - ``make bench-schedule``
+     - every run of ``design.json`` in the project's simulator and in Verilator, each of which must pass and print
+       the same stimulus line, with a self-test (``bench-schedule-selftest``)
+   * - ``make macro-access``
+     - the SRAMs' clock-pin power in the sign-off's power window of each design, as the timer prices it from
+       independent enable duties and as the wrappers tie the enables (*Design plan of the image fusion
+       engine*, section "Power"), with a self-test (``macro-access-selftest``); ``make signoff`` runs both
 
 Continuous integration
 ----------------------

@@ -4,7 +4,8 @@ Design review
 *Design plan of the image fusion engine* was reviewed against the statement of work before design work began, by
 working concrete cases through it and recomputing its budgets. Findings 1 to 9 come from that review, and cases 10
 to 15 from a second review of the plan. Cases 16 to 20 come from the review of the 140 MHz speed grade's work
-order, and cases 21 to 23 from the review of release 1.1, whose finding on fill timing that could not fail is case 19. Where the fix lies in *Interface of the image fusion engine* (the interface
+order, cases 21 to 23 from the review of release 1.1, whose finding on fill timing that could not fail is case 19, and
+cases 24 to 27 from the review of release 1.2. Where the fix lies in *Interface of the image fusion engine* (the interface
 specification), the section is named. Runs are the testbench's runs, selected by ``+test=NAME``. A fault is a patch
 in ``tests/cases`` that breaks the fix, and the sign-off faults check plants it in a copy of the project and
 requires the named test to fail there. The review found no failing case in the memory capacities, the A delay's
@@ -202,5 +203,37 @@ respin's gate counts.
      - The plan's power estimate of 240 mW for the workload was not reconciled with the sign-off's 52.2 mW.
      - medium
      - The workload's duty is measured, each group's figure is explained against the plan's basis, the plan's
-       estimate is corrected, and the power at sustained full rate is stated for each grade.
-     - ``make workload-duty``; plan, section "Power grid"; integration notes, section "Power"
+       estimate is corrected, and the power at sustained full rate is stated for each grade. From release 1.3 on,
+       sign-off measures the power and drop of each design at sustained full rate (case 26).
+     - the sign-off's power on the workload run's full-rate window; ``make macro-access``; plan, section
+       "Power"; integration notes, section "Power consumption"
+   * - 24
+     - CI took 29.2 minutes on an idle machine (R37), 47 s inside its bound, with the model checker's lane as the
+       critical path, so a loaded machine takes it past 30 minutes.
+     - medium
+     - The proofs start longest first, ten at a time, and the layout's checks of its placed and routed databases
+       run beside its final stage. Once the layout is final, the sign-off slack, the equivalence and the other
+       checks run side by side. The aim is 25 minutes on an idle machine (runs/, record R38).
+     - CI
+   * - 25
+     - The README held the command reference and the release history, 26,000 characters against the short README
+       that the statement of work asks for.
+     - low
+     - The README keeps the design, the picture, the current release, the open items, the targets and how to build
+       and test. The command reference is in *Command reference of the image fusion engine*, and the release
+       history in *Releases* (runs/).
+     - README
+   * - 26
+     - The targets table gave power and drop on the workload run, in which a pixel group enters in 16% of the
+       cycles, and full-rate figures that were estimates.
+     - medium
+     - Sign-off prices power and judges the static drop on the workload run's full-rate window, rows of 512
+       groups at the least blanking with B at ratio 1. Every power and drop figure names its sign-off run and
+       window, and the scaling estimate is removed.
+     - the sign-off's power and IR-drop checks; ``make macro-access``
+   * - 27
+     - The README gave 81,727 synthesized cells for the grade (R25), against the sign-off's 81,713.
+     - low
+     - The synthesis counts the 14 SRAM macros and the sign-off's ``synth_cells`` does not. The README gives the
+       sign-off's figure with its run, as it does for the base and the respin.
+     - README; runs/signoff.csv
