@@ -161,8 +161,10 @@ Continuous integration
 
 The test command is ``.ci/run``. It checks the tools, then runs ``make ci``, which is what continuous integration
 runs. It first makes the inputs that several steps share (``make ci-prepare``: the macro LEFs and the respin's
-sources). Then three lanes run side by side, each step of a lane in order. The layout lane's sign-off slack runs
-beside its other checks once the layout is final. Every step is a make target and is reported in a fixed order
+sources). Then three lanes run side by side, each step of a lane in order. The model checker's proofs of both
+revisions share one job server of ten and start longest first. In the layout lane the checks that read only the
+placed or routed database run beside the final stage, and once the layout is final the sign-off slack, the
+equivalence and the other checks run side by side. Every step is a make target and is reported in a fixed order
 with its time, and a step that did not run counts as failed.
 
 .. list-table::
@@ -179,7 +181,7 @@ with its time, and a step that did not run counts as failed.
        failing case, and the copies of the SRAM LEFs with their failing cases
    * - model checker
      - the model checker's mutant proofs with their failing cases, and the same proofs on the respin's sources,
-       both revisions under one job server (``make ci-formal``)
+       both revisions under one job server of ten, longest first (``make ci-formal``)
    * - layout
      - the flow at full size through detailed routing, failing on a router marker, an open net or supply, an
        illegal macro or an unconstrained endpoint, with its failing case (one net without its wires), then the

@@ -115,57 +115,86 @@ chip's horizontal TopMetal2 straps must cross every TopMetal1 strap at a pitch o
 each crossing. A TopMetal2 strap at least 6 um wide lets a crossing hold a 3 x 3 array of cuts.
 
 The specification limits static IR drop to 3% per rail, 36 mV at the typical 1.20 V. The block is one level, so
-this limit is its own and no share of it goes to a level below. Sign-off measured 0.072% (0.86 mV) on VDD and
-0.041% on VSS for the block in run R17, with its TopMetal1 pins as ideal supplies. The remaining 2.93% (35.1 mV) is
-left to the chip's grid
-between its bumps and the block's pins, and the drop there adds to the block's. Because sign-off feeds the
-TopMetal1 straps along their whole length, the drop along a strap between two TopMetal2 crossings and in TopVia2
-counts to the chip's share. The plan estimates that part at 2.9 mV for the worst path at a 900 um crossing pitch
-(estimate).
+this limit is its own and no share of it goes to a level below. At sustained full rate sign-off measured, with the
+block's TopMetal1 pins as ideal supplies (run R38):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Design
+     - ``VDD``
+     - ``VSS``
+     - Left to the chip
+   * - base and respin, 128 MHz
+     - 1.04 mV (0.086%)
+     - 0.65 mV (0.054%)
+     - 34.96 mV (2.91%)
+   * - 140 MHz grade
+     - 0.86 mV (0.072%)
+     - 1.15 mV (0.096%)
+     - 34.85 mV (2.90%)
+
+The rest of the limit is left to the chip's grid between its bumps and the block's pins, and the drop there adds to
+the block's. Because sign-off feeds the TopMetal1 straps along their whole length, the drop along a strap between
+two TopMetal2 crossings and in TopVia2 counts to the chip's share. The plan estimates that part at 5.1 mV for the
+worst path at a 900 um crossing pitch and full rate at 140 MHz (estimate; *Design plan of the image fusion
+engine*, section "Static drop").
 
 Power consumption
 -----------------
 
-The chip should budget the block's sustained full-rate power for its grade. Full rate is a pixel group in every
-cycle on every lane, with B's grid at ratio 1 or 2 on both axes, and ratio 1 is the worst case. The testbench's
-workload run, on which sign-off analyses power, carries a pixel group in 16% of its cycles, so its figure is far
-below that. Every figure is at the typical corner (1.20 V, 25 C).
+The chip should budget the block's power at sustained full rate for its grade: rows of 512 groups at the least
+horizontal and vertical blanking, a pixel group in every cycle of ``a_de`` on every lane, and B's grid at ratio 1,
+the worst case. Sign-off measures it on the full-rate window of the testbench's workload run, eight line periods
+in which a pixel group and a B word enter in 92.1% of the cycles, at the typical corner (1.20 V, 25 C).
 
-.. list-table::
+.. list-table:: Power at sustained full rate, ratio 1, in mW (sign-off, run R38)
    :header-rows: 1
-   :widths: 16 36 24 24
+   :widths: 28 18 18 18
 
-   * - Grade
-     - Workload run
-     - Full rate, ratio 1
-     - Full rate, ratio 2
-   * - 128 MHz
-     - 52.2 mW (sign-off, R24), 59.5 mW with the SRAMs' states counted as they occur (estimate)
-     - 221.6 mW, 184.7 mA (estimate)
-     - 195.6 mW, 163.0 mA (estimate)
-   * - 140 MHz
-     - 59.8 mW (sign-off, R32): clock 15.4, sequential 28.8, macros 11.4, combinational 4.2 mW; scaled from R24 it was estimated at 57.0 mW, and the grade's larger tree takes the difference
-     - 242.4 mW, 202.0 mA (estimate)
-     - 213.9 mW, 178.3 mA (estimate)
+   * - Group
+     - Base, 128 MHz
+     - Respin, 128 MHz
+     - 140 MHz grade
+   * - SRAM macros
+     - 85.6
+     - 85.6
+     - 93.7
+   * - clock network
+     - 22.6
+     - 22.6
+     - 32.3
+   * - registers
+     - 77.8
+     - 77.8
+     - 84.8
+   * - logic
+     - 22.3
+     - 22.4
+     - 23.7
+   * - sign-off total
+     - 208.3
+     - 208.4
+     - 234.6
+   * - SRAM accesses that the timer leaves out
+     - 12.1
+     - 12.1
+     - 13.3
+   * - budget for the chip
+     - 220.4 mW, 183.7 mA
+     - 220.5 mW, 183.8 mA
+     - 247.9 mW, 206.6 mA
 
-The full-rate figures come from ``make full-rate-power``, which starts from the sign-off's power of run R24
-instance by instance. The SRAMs, about half of the full-rate power, are priced per read and write from the kit's
-typical Liberty at the shares of cycles in which the architecture accesses them at full rate. Every other cell is
-scaled by the ratio of its full-rate to its workload activity, taken from the clock gate above it or from the
-registers, SRAM outputs and ports that drive it (*Design plan of the image fusion engine*, section "Power"). The
-140 MHz grade has the same RTL, so the dynamic power of the ``pix_clk`` domain is scaled by 140 / 128, while the
-leakage (0.02 mW) and the 50 MHz fabric domain (0.4 mW) stay as they are. The grade's own sign-off run (R32) gave
-its workload figure, whose clock network takes 15.4 mW against 11.9 mW for the base's scaled to 140 MHz, 1.30
-times as much, because the grade's tree schedules the SRAM clocks. The full-rate figure above does not include
-that. Scaling the base's full-rate clock power of 23.7 mW to 140 MHz and by 1.30 adds about 7.8 mW, so the chip
-should budget about 250 mW for the grade at full rate, ratio 1 (estimate). Leakage at the slow corner's 125 C is not
-analysed.
+The chip must add the SRAM accesses that the timer leaves out to the sign-off's total. The timer takes the duties
+of each SRAM's enables as independent, while the wrappers drive MEN with REN or WEN and REN as the complement of WEN,
+so it prices a read in p² of the cycles instead of p. ``make macro-access`` computes the difference from the
+sign-off's own duties and the kit's Liberty (*Design plan of the image fusion engine*, section "Power"). Leakage at
+the slow corner's 125 C is not analysed. Activity comes from a simulation without cell delays, so glitch power is
+not included.
 
-The sign-off's workload figure counts too few SRAM accesses, because the timer takes the duties of each SRAM's
-enables as independent (*Design plan of the image fusion engine*, section "Power"). At full rate the densest
-75.6 um tile of standard cells draws 118 mA/mm2 at 140 MHz and the densest SRAM 61 mA/mm2 (estimate), against the
-67 mA/mm2 with which the plan estimates the drop. Where the density is that high, the chip's share of the drop in
-section "Power" rises in proportion, to about 5.1 mV at a 900 um crossing pitch (estimate).
+Release 1.2 gave estimates of 221.6 mW and about 250 mW for the two grades, scaled from the workload run. Sign-off
+with every access counted is 0.5% and 0.9% below them.
 
 Fill
 ----
@@ -496,13 +525,12 @@ a 140 MHz part. What the chip sees differs in these ways:
      - the base's views
      - the grade's own views (``make handoff`` writes them into ``build/grade140/views/base``); the SRAM clocks
        lead the registers inside the block, which the views include
-   * - power, workload run
-     - 52.2 mW (R24)
-     - 59.8 mW (sign-off, R32)
    * - power, sustained full rate
-     - 221.6 mW (estimate, section "Power consumption")
-     - 242.4 mW by ``make full-rate-power``, about 250 mW with the grade's larger clock tree (estimate, section
-       "Power consumption")
+     - 208.3 mW by sign-off, 220.4 mW with every SRAM access (R38, section "Power consumption")
+     - 234.6 mW by sign-off, 247.9 mW with every SRAM access (R38)
+   * - static drop, sustained full rate
+     - 1.04 mV on ``VDD``, 0.65 mV on ``VSS`` (R38)
+     - 0.86 mV on ``VDD``, 1.15 mV on ``VSS`` (R38)
    * - utilization
      - 66.2% at the start, 74.9% routed
      - 66.3% at the start, 75.4% routed (R32)

@@ -580,222 +580,198 @@ periphery band.
 Power
 ~~~~~
 
-Sign-off analyses power at the typical corner on the bench's workload run (``+test=workload +seed=1``). The
-activity of every pin is counted over the whole run in a simulation of the routed netlist without cell delays, so
-glitches are left out. The run lasts 186.5 us, or 23,876 cycles of ``pix_clk``, and includes the resets, the
-configuration over AHB-Lite and two table builds. Run R24 gives 52.2 mW for it.
+The chip budgets the block's power at sustained full rate. Full rate is a pixel group in every cycle of ``a_de``
+on every lane, in rows of 512 groups at the least horizontal and vertical blanking of the interface
+specification, with B's grid at ratio 1 on both axes. Ratio 1 is the worst case, because B then delivers a line in
+every line period and a word in every cycle of ``a_de``, and the B line store writes one buffer while it reads
+the other three. At ratio 2 a B line comes in every other period with a word in every other cycle.
 
-``make workload-duty`` counts the cycles of the same run in which each signal below is high at the clock edge, in
-Verilator as sign-off runs it. The full-rate shares follow from the architecture, with a pixel group in every
-cycle on every lane and B's grid at ratio 1 or 2 on both axes. At ratio 1 the B line store writes the line in
-progress into one buffer and reads the other three in every cycle. At ratio 2 a B line arrives in every other line
-period with a word in every other cycle, and the other buffers are read in every other cycle. The histograms and
-decision tables are busier than the pixels in the workload because of the two builds and the bench's memory
-accesses over AHB-Lite. The table builder and the coefficient banks keep their workload shares at full rate.
+Sign-off analyses power at the typical corner (1.20 V, 25 C) on the full-rate window of the bench's workload run
+(``+test=workload +seed=1``). The window is eight whole line periods of 556 cycles in a frame of rows of 512
+groups, with every pixel drawn evenly over 16 bits and counting on (*Verification of the image fusion engine*,
+section "Full-rate section"). A pixel group enters in 92.1% of its cycles (512 of 556), the most that the
+interface allows, and so does a B word. The activity of every pin is counted in the window in a simulation of the
+routed netlist without cell delays, so glitches are left out. Each design runs at its own period, so the 140 MHz
+grade's window is 31.8 us against the base's 34.7 us.
 
-.. list-table:: Share of ``pix_clk`` cycles
+.. list-table:: Power in mW at the typical corner, sign-off (run R38)
    :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Signal
-     - Workload (R24)
-     - Full rate, ratio 1
-     - Full rate, ratio 2
-   * - pixel group in (``a_de``)
-     - 0.161
-     - 1
-     - 1
-   * - B word in (``b_de``)
-     - 0.097
-     - 1
-     - 0.25
-   * - lane clock gate open, each lane
-     - 0.188
-     - 1
-     - 1
-   * - A line delay, each 512x64, read and write
-     - 0.080, 0.080
-     - 0.5, 0.5
-     - 0.5, 0.5
-   * - B line store, each 512x64, read and write
-     - 0.095, 0.024
-     - 0.75, 0.25
-     - 0.44, 0.06
-   * - histogram, each two-port 512x32, read port and write port
-     - 0.225, 0.204
-     - 1, 1
-     - 1, 1
-   * - decision table, each 256x16, read and write
-     - 0.161, 0.032
-     - 1, 0
-     - 1, 0
-
-The block's power at sustained full rate is estimated by ``make full-rate-power`` from the sign-off's own figures of
-run R24, instance by instance. Ratio 1 is the worst case.
-
-.. list-table:: Power in mW at the typical corner, the full rate as an estimate
-   :header-rows: 1
-   :widths: 24 14 16 16 16 14
+   :widths: 28 18 18 18 18
 
    * - Group
-     - Workload (R24)
-     - 128 MHz, ratio 1
-     - 128 MHz, ratio 2
-     - 140 MHz, ratio 1
-     - 140 MHz, ratio 2
+     - Base, workload run (R37)
+     - Base, full rate
+     - Respin, full rate
+     - 140 MHz, full rate
    * - SRAM macros
      - 10.8
-     - 105.4
-     - 86.0
-     - 115.3
-     - 94.1
-   * - clock tree and gates
+     - 85.6
+     - 85.6
+     - 93.7
+   * - clock network
      - 10.8
-     - 23.7
-     - 22.4
-     - 25.9
-     - 24.5
+     - 22.6
+     - 22.6
+     - 32.3
    * - registers
      - 26.6
-     - 74.1
-     - 70.3
-     - 81.0
-     - 76.8
+     - 77.8
+     - 77.8
+     - 84.8
    * - logic
      - 3.9
-     - 18.4
-     - 17.0
-     - 20.2
-     - 18.5
+     - 22.3
+     - 22.4
+     - 23.7
    * - total
      - 52.2
-     - 221.6
-     - 195.6
-     - 242.4
-     - 213.9
-   * - current at 1.20 V (mA)
-     - 43.5
-     - 184.7
-     - 163.0
-     - 202.0
-     - 178.3
+     - 208.3
+     - 208.4
+     - 234.6
+   * - SRAM accesses that the timer leaves out (``make macro-access``)
+     - 7.3
+     - 12.1
+     - 12.1
+     - 13.3
+   * - total with every SRAM access
+     - 59.5
+     - 220.4
+     - 220.5
+     - 247.9
+   * - current at 1.20 V (mA), with every SRAM access
+     - 49.6
+     - 183.7
+     - 183.8
+     - 206.6
 
-The macros are priced from the kit's typical Liberty, whose clock-pin energy depends on the state of MEN, WEN and
-REN. The wrappers never raise WEN and REN together, so a 512x64 costs 80.0 pJ a write and 68.9 pJ a read, a port
-of the two-port macro 42.3 and 36.0 pJ, and a 256x16 18.5 and 14.2 pJ. A macro's address and data pins scale with
-its accesses. A clock buffer below a clock gate scales with the gate's open share, and the ungated tree is
-unchanged. A register's clock energy is that of an idle register of its cell in the same run, 42.9 fJ an edge for
-sg13g2_sdfrbpq_1, and scales with its clock edges. The rest of a register's or logic cell's power scales with the
-activity of the registers, macro outputs and input ports that drive it, up to 0.5 transitions a cycle, the rate of
-random data. The bench drives random data on ``a_data`` and ``b_data`` between lines, so the input registers are
-near that rate already. At full rate 74% of the registers are clocked in a cycle, and a logic cell makes 0.12
-transitions a cycle.
+The workload column prices the whole workload run of release 1.2's bench (186.5 us), which carries a pixel group
+in 16% of its cycles. The respin differs from the base only by its spare cells in use. Leakage is 0.02 mW in every
+design, and the 50 MHz fabric domain draws about 0.4 mW.
 
-The 140 MHz grade has the same RTL. Its figures scale the dynamic power of the ``pix_clk`` domain by 140 / 128 and
-keep the leakage (0.02 mW) and the 50 MHz fabric domain (0.4 mW) as they are. Scaled in the same way, R24's
-workload figure becomes 57.0 mW (estimate). The grade's own sign-off run gave 59.8 mW on the
-workload (R32), of which the clock network takes 15.4 mW against 11.9 mW for the base's 10.8 mW scaled to 140 MHz,
-because the grade's tree schedules the SRAM clocks and has more buffers. With the clock power at full rate raised
-by the same 1.30, the grade's full-rate estimate becomes about 250 mW (estimate; integration notes, section "Power
-consumption").
+The SRAMs are priced from the kit's typical Liberty, whose clock-pin energy depends on the state of MEN, WEN and
+REN. A 512x64 costs 80.0 pJ a write and 68.9 pJ a read, a port of the two-port 512x32 42.3 and 36.0 pJ, and a
+256x16 18.5 and 14.2 pJ. The timer weighs each state by a probability that it takes from each pin's own duty, as
+if the pins were independent. The wrappers tie the pins together: the two-port macro's read port drives MEN and
+REN from one signal and its write port MEN and WEN, and a single-port macro drives REN as the complement of WEN.
+The timer therefore counts a read of the two-port macro in p² of the cycles instead of p, and a read of a
+single-port macro in p·(1 - w)² instead of p - w, where p is the enable's duty and w the write's. ``make
+macro-access`` repeats the timer's weighting and the true one from the sign-off's own duties and the kit's
+Liberty:
 
-The first estimate of this plan, 240 mW for the sustained workload, assumed every macro accessed in every cycle and
-four fifths of the registers clocked, which is close to full rate. The table takes it to the sign-off's 52.2 mW one
-factor at a time, in the order given, so the changes add up to the whole difference (R24, ``make
-full-rate-power``). Leakage, 0.02 mW in all, is counted with the registers' data energy, the logic's energy a
-transition and the macros' pins.
-
-.. list-table:: From the first estimate to run R24, in mW
+.. list-table:: SRAM clock-pin power in mW at full rate, base (R38)
    :header-rows: 1
-   :widths: 28 24 34 14
+   :widths: 30 10 18 14 14 14
 
-   * - Factor
-     - First estimate
-     - Block
-     - mW
-   * - registers and clock tree, first estimate
-     - 
-     - 
-     - 86.02
+   * - Macro and port
+     - Macros
+     - Enable duty (write)
+     - Timer
+     - Wrappers
+     - Left out
+   * - A line delay and B line store, 512x64
+     - 6
+     - 0.925 (0.460 on the A line delay, 0.230 on the B line store)
+     - 43.18
+     - 51.56
+     - 8.38
+   * - histogram, 512x32, read port
+     - 4
+     - 0.862
+     - 13.72
+     - 15.89
+     - 2.17
+   * - histogram, 512x32, write port
+     - 4
+     - 0.921
+     - 18.39
+     - 19.95
+     - 1.56
+   * - decision table, 256x16
+     - 4
+     - 0.921 (0)
+     - 6.70
+     - 6.70
+     - 0
+   * - all
+     - 14
+     -
+     - 82.00
+     - 94.11
+     - 12.12
+
+The decision tables are only read at full rate, so no state is mispriced. The 140 MHz grade leaves out 13.3 mW in
+the same way. The histograms' read ports are enabled in 86% of the cycles, less than the pixel groups' 92%,
+because a read is skipped where the word that it needs is written in the same cycle, and the word is forwarded
+instead.
+
+Release 1.2 estimated the full-rate power by scaling the workload run's instance powers with the shares of
+cycles in which each unit works at full rate (its ``make full-rate-power``, removed now that sign-off measures
+the figure). The estimate priced every SRAM access as it occurs and assumed a pixel group in every cycle.
+
+.. list-table:: Estimate of release 1.2 against sign-off at full rate, ratio 1, in mW
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Group
+     - 128 MHz, estimate
+     - 128 MHz, R38
+     - Difference
+     - 140 MHz, estimate
+     - 140 MHz, R38
+     - Difference
+   * - SRAM macros
+     - 105.4
+     - 85.6
+     - -18.8%
+     - 115.3
+     - 93.7
+     - -18.7%
+   * - clock network
+     - 23.7
+     - 22.6
+     - -4.6%
+     - 33.7
+     - 32.3
+     - -4.0%
    * - registers
-     - 21,000
-     - 14,163, of which 401 are spare flops with a tied clock
-     - -28.01
-   * - share of registers clocked in a cycle
-     - 0.80
-     - 0.303 in the workload (0.739 at full rate)
-     - -36.06
-   * - register clock energy, fJ an edge
-     - 31 (sg13g2_dfrbp_1)
-     - 43.0 (the scan flop sg13g2_sdfrbpq_1)
-     - +6.57
-   * - tree energy, fJ a register edge
-     - 9
-     - 19.7, because the ungated tree runs in every cycle
-     - +5.90
-   * - data energy in registers, fJ an edge, and leakage
-     - none
-     - 5.6
-     - +3.06
-   * - registers and clock tree, sign-off
-     - 
-     - clock 10.84, registers 26.65
-     - 37.48
-   * - logic, first estimate
-     - 
-     - 
-     - 24.19
-   * - logic cells
-     - 84,000
-     - 84,273
-     - +0.08
-   * - transitions a cell and cycle
-     - 0.15
-     - 0.025 in the workload (0.121 at full rate)
-     - -20.26
-   * - energy a transition, fJ, and leakage
-     - 15
-     - 14.5
-     - -0.12
-   * - logic, sign-off
-     - 
-     - 
-     - 3.89
-   * - SRAM macros, first estimate
-     - 
-     - 
-     - 129.36
-   * - energy an access
-     - 91.42, 47.61 and 20.31 pJ, WEN and REN high together
-     - the read and write energies above, at the full-rate shares of ratio 1
-     - -26.23
-   * - accesses
-     - one a cycle, on both ports of the two-port macro
-     - the workload's shares, idle clock edges included
-     - -85.34
-   * - address, data and other pins
-     - none
-     - as the timer counts them
-     - +0.31
-   * - state of MEN, WEN and REN
-     - 
-     - the timer's, from the pins' duties taken as independent
-     - -7.28
-   * - SRAM macros, sign-off
-     - 
-     - 
-     - 10.82
+     - 74.1
+     - 77.8
+     - +5.0%
+     - 81.0
+     - 84.8
+     - +4.7%
+   * - logic
+     - 18.4
+     - 22.3
+     - +21.3%
+     - 20.2
+     - 23.7
+     - +17.5%
    * - total
-     - 239.57
-     - 52.19
-     - -187.38
+     - 221.6
+     - 208.3
+     - -6.0%
+     - about 250
+     - 234.6
+     - -6.2%
 
-The last factor of the macros comes from the timer. It evaluates the Liberty's state conditions from each pin's own
-duty, as if the pins were independent. The two-port wrapper drives MEN and REN of the read port, and MEN and WEN of
-the write port, from one signal, so the timer counts an access in p² of the cycles instead of p. It prices each
-histogram at 0.48 mW in the workload, where its accesses cost 2.14 mW. A single-port macro loses less (1.40 against
-1.57 mW for each macro of the A line delay). With the states that the macros see, the workload draws 59.5 mW
-(estimate). The full-rate figures use those states.
+The grade's estimate is the 242.4 mW of the scaled base with its clock network raised by 1.30, the ratio that the
+grade's larger tree showed on the workload run (R32). Two groups differ by more than 10%:
+
+- SRAM macros. The timer leaves out 12.1 mW (13.3 mW at 140 MHz) of accesses, as the table above shows. The rest of
+  the difference, 7.7 mW at 128 MHz, comes from the estimate's pixel group in every cycle against 92.1% of the
+  window's cycles, and from the histogram reads that forwarding saves. With every access counted, the macros draw
+  97.7 mW, 7.3% below the estimate.
+- Logic. The logic cells make 0.160 transitions a cycle in the window, against the 0.121 that the estimate derived
+  from the registers, SRAM outputs and ports that drive them. Every pixel of the window is drawn evenly over 16
+  bits, so the filters' products and sums change on all their bits, while the workload's pixels, from which the
+  estimate scaled, have random magnitudes with mostly zero upper bits. The vertical filter's logic draws 5.5 mW in
+  the window against 0.5 mW on the workload run, and the horizontal resampler's 6.8 mW against 1.6 mW, while the
+  share of cycles with a pixel group rises from 16% to 92%.
+
+The first estimate of this plan, 240 mW, assumed every SRAM accessed in every cycle (both ports of a two-port
+macro), four fifths of the registers clocked and 0.15 transitions a logic cell and cycle. Sign-off at full rate,
+with every SRAM access counted, gives 220.4 mW at 128 MHz and 247.9 mW at 140 MHz.
 
 Static drop
 ~~~~~~~~~~~
@@ -804,14 +780,41 @@ The limit is 3% per rail. Sign-off analyses power at the typical corner, 1.20 V,
 The share of the drop is the same at the slow corner's 1.08 V, because the current scales with the supply.
 
 The grid was sized with the first estimate of this plan, 240 mW or 200 mA a rail, and with the current density of
-its densest part, a two-port macro at 10.2 mA over 0.151 mm2, or 67 mA/mm2 (6.7e-8 A/um2), everywhere. The sizing
-still holds with the estimate of section "Power". At 140 MHz and ratio 1 the block draws 202 mA, within 1% of the
-sized current. The densest macro, a two-port macro, draws 8.4 mA at full rate, 55.7 mA/mm2 at 128 MHz and
-60.9 mA/mm2 at 140 MHz. The standard cells are denser in places. The densest 75.6 um tile, input and line-delay
-registers with clock buffers, draws 77 mA/mm2 in the workload, 107 mA/mm2 at full rate and 118 mA/mm2 at 140 MHz
-(estimate). At 118 mA/mm2 in every segment the worst path below drops 3.4 x 118 / 67 = 6.0 mV, 0.5% of 1.20 V
-and a sixth of the budget, so the margin left for the power estimate falls from a factor of ten to six. The
-sign-off's drop of 0.86 mV (R24) was computed with the workload's power.
+its densest part, a two-port macro at 10.2 mA over 0.151 mm2, or 67 mA/mm2 (6.7e-8 A/um2), everywhere. At sustained
+full rate, with every SRAM access counted, sign-off gives 183.7 mA at 128 MHz and 206.6 mA at 140 MHz (R38, section
+"Power"), within 4% of the sized current. The standard cells are denser in places. The densest 75.6 um tile, input
+and line-delay registers with clock buffers, was estimated at 107 mA/mm2 at full rate and 118 mA/mm2 at 140 MHz.
+At 118 mA/mm2 in every segment the worst path below drops 3.4 x 118 / 67 = 6.0 mV, 0.5% of 1.20 V and a sixth of
+the budget (estimate). Of that, 0.9 mV lies inside the block between a cell and the TopMetal1 straps, and 5.1 mV
+along a strap to a TopMetal2 crossing and in its TopVia2, which is the chip's share.
+
+Sign-off feeds the TopMetal1 straps as ideal supplies, so its drop compares with the part inside the block:
+
+.. list-table:: Static drop at sustained full rate, sign-off (run R38)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Rail
+     - Base, 128 MHz
+     - Respin, 128 MHz
+     - 140 MHz grade
+   * - ``VDD``
+     - 1.04 mV (0.086%)
+     - 1.04 mV (0.086%)
+     - 0.86 mV (0.072%)
+   * - ``VSS``
+     - 0.65 mV (0.054%)
+     - 0.65 mV (0.055%)
+     - 1.15 mV (0.096%)
+   * - workload run of release 1.2 (R37), base and grade
+     - 0.86 and 0.50 mV
+     - 0.86 and 0.50 mV
+     - 0.68 and 0.65 mV
+
+The worst drops lie at the block's edges, at the input buffers of the west edge (base, ``VDD``) and the output
+buffers of the east edge (grade, ``VSS``), which are farther from the nearest strap than the core. There the drop
+is 15% to 30% above the estimate's 0.9 mV inside the block, and every rail stays below a tenth of the 3% limit.
+With the chip's share of 5.1 mV (estimate), the worst path drops about 6.3 mV, a sixth of the budget.
 
 Resistances are the technology LEF's:
 Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4, 4 ohm for TopVia1 and
