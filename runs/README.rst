@@ -301,3 +301,13 @@ The releases, with their commits, runs, verdicts, results and open items, are de
      - 0
      - 1.71 (grade)
      - `R37 <r37_release_1_2.rst>`_
+   * - R38
+     - workload run with a full-rate section; sign-off's power and drop at full rate on release 1.2's layouts;
+       make signoff from a clean checkout of cb6cf35 failed only the record check (release 1.3 not taken)
+     - +0.173 (base, sign-off)
+     - 0
+     - +0.040 (base, sign-off)
+     - 0
+     - 0
+     - 1.70 (base)
+     - `R38 <r38_full_rate_power.rst>`_

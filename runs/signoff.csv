@@ -1,4 +1,8 @@
 name,figure,value
+fusion_engine,bench_full_rate_from_ns,284611
+fusion_engine,bench_full_rate_group_share,0.9209
+fusion_engine,bench_full_rate_to_ns,319358
+fusion_engine,bench_full_rate_word_share,0.9209
 fusion_engine,bench_lane_pixels_per_cycle,1
 fusion_engine,cell_area_um2,1.69569e+06
 fusion_engine,core_area_um2,4.4191e+06
@@ -13,6 +17,10 @@ fusion_engine,setup_slack_ns,0.17329
 fusion_engine,synth_cells,81545
 fusion_engine,timed_endpoints,65372
 fusion_engine,wire_length_um,5.86994e+06
+fusion_engine_140,bench_full_rate_from_ns,266172
+fusion_engine_140,bench_full_rate_group_share,0.9209
+fusion_engine_140,bench_full_rate_to_ns,297939
+fusion_engine_140,bench_full_rate_word_share,0.9209
 fusion_engine_140,bench_lane_pixels_per_cycle,1
 fusion_engine_140,cell_area_um2,1.71462e+06
 fusion_engine_140,core_area_um2,4.4191e+06
@@ -27,6 +35,10 @@ fusion_engine_140,setup_slack_ns,0.059392
 fusion_engine_140,synth_cells,81713
 fusion_engine_140,timed_endpoints,65372
 fusion_engine_140,wire_length_um,6.14308e+06
+fusion_engine_respin,bench_full_rate_from_ns,284611
+fusion_engine_respin,bench_full_rate_group_share,0.9209
+fusion_engine_respin,bench_full_rate_to_ns,319358
+fusion_engine_respin,bench_full_rate_word_share,0.9209
 fusion_engine_respin,bench_lane_pixels_per_cycle,1
 fusion_engine_respin,cell_area_um2,1.69569e+06
 fusion_engine_respin,core_area_um2,4.4191e+06
