@@ -29,7 +29,8 @@ Clocks
    * - ``fab_clk``
      - north
      - 20.0 ns
-     - AHB-Lite clock (50 MHz), asynchronous to ``pix_clk``, with no phase or frequency relation required
+     - AHB-Lite clock (50 MHz), asynchronous to ``pix_clk``. Its frequency must be at most half of
+       ``pix_clk``'s, which 50 MHz meets at 128 MHz and at the 140 MHz grade.
    * - both
      - west, north
      - 40.0 ns
@@ -43,9 +44,12 @@ path between the two clocks stays inside the block and passes the register bridg
 Resets
 ------
 
-``pix_rst_n`` and ``fab_rst_n`` are active low, may be asserted asynchronously at any time, and are released
-through a two-flop synchronizer in their own domain. Each may be asserted alone. Section "Resets" of the interface
-specification states the exact cycle bounds.
+``pix_rst_n`` and ``fab_rst_n`` are active low and may be asserted asynchronously, at any time and for any length
+of time, each alone. ``fab_rst_n`` is released through a two-flop synchronizer on ``fab_clk``. The pixel domain
+leaves reset through a two-flop synchronizer on ``pix_clk`` that releases only once the register bridge permits it,
+two and at most three ``fab_clk`` edges after ``pix_rst_n`` rises, and then two ``pix_clk`` edges later.
+``fab_clk`` must be running for the pixel domain to leave reset, whatever the state of ``fab_rst_n``. Section
+"Resets" of the interface specification states the exact cycle bounds.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +59,9 @@ specification states the exact cycle bounds.
      - Returns to reset values
      - Keeps running or keeps its contents
    * - ``pix_rst_n``
-     - pixel pipeline, every register, coefficient and floor. ``out_*`` is 0 until the output period of the first
-       frame after release, and the channel inputs are ignored until the next frame start. AHB-Lite transfers get
-       ERROR while the pixel domain counts as in reset.
+     - pixel pipeline, every register, coefficient and floor. ``out_*`` is 0 until output period p + 2, where A's
+       line period p holds the first frame start after release, and the channel inputs are ignored until that
+       frame start. AHB-Lite transfers get ERROR while the pixel domain counts as in reset.
      - histogram and table contents, including a write in flight, which completes or is not done at all. The
        AHB-Lite slave keeps answering.
    * - ``fab_rst_n``
@@ -372,7 +376,8 @@ gives it in full, with the formulas.
 - Vertical blanking on A lasts at least two line periods, since the last two output rows of a frame leave then.
   Each blanking period after a frame is at least as long as that frame's rows need: the ``a_de`` offset plus
   ``A_WIDTH`` plus 40 cycles.
-- A B frame whose ``b_vsync`` rises while A has no frame in progress belongs to the next A frame.
+- A B frame belongs to the next A frame if its ``b_vsync`` rises after the last row of the previous A frame has
+  arrived, up to and including the line period of the next frame's row 0.
 
 The output is A's raster delayed by two line periods and 32 cycles, with one pixel per lane per cycle of
 ``a_de``. B lines that break this timing give undefined resampled values in the rows that use them and set

@@ -78,7 +78,8 @@ signals are sampled and driven on the rising edge of ``fab_clk``.
      - 1
      -
      - north
-     - fabric clock, 50 MHz, asynchronous to ``pix_clk``
+     - fabric clock, 50 MHz, asynchronous to ``pix_clk``. Its frequency must be at most half of ``pix_clk``'s,
+       which 50 MHz meets at 128 MHz and at 140 MHz (the 140 MHz speed grade).
    * - ``fab_rst_n``
      - in
      - 1
@@ -185,6 +186,9 @@ must compute with the same integer arithmetic:
   periods comes in the output period of the previous frame's second-to-last row. That is allowed when the
   previous frame's last two rows need only its last three lines.
 
+Lines that no row of the frame uses may be left out, or may come after the output period of the frame's last row
+and before the next B frame starts.
+
 Within its line period, word w of a B line must arrive no earlier than cycle o + floor(w·65536 / ``STEP_X``) and
 no later than cycle o + floor(w·65536 / ``STEP_X``) + 4. Here o is the cycle in which ``a_de`` rises in the same
 period. In a period without an A row, o is the period start plus the ``a_de`` offset of the rows of the line's
@@ -195,8 +199,9 @@ values in the rows that use them, and a line that begins too late may set ``WIND
 affected.
 
 Frames on B are matched to frames on A by position: a B frame whose ``b_vsync`` rises while A has no frame in
-progress (before row 0 of the next A frame, or after the last row of the previous one has arrived) belongs to the
-next A frame; one that rises after A's frame start and before A's row 0 belongs to that frame.
+progress (before the line period of the next A frame's row 0, or after the last row of the previous one has
+arrived) belongs to the next A frame; one that rises after A's frame start, up to and including the line period of
+A's row 0, belongs to that frame.
 
 Resampling
 ----------
@@ -272,21 +277,21 @@ frame leave during A's vertical blanking. The throughput is one pixel per lane p
 Frames and requests
 -------------------
 
-The *output frame* of an A frame is in progress from the cycle in which A's row 0 arrives until 8 cycles after
-``out_de`` falls at the end of its last row. A histogram update loop is *empty* when no count update is in flight
-in any lane.
+The *output frame* of an A frame is in progress from 3 cycles after the cycle in which A's row 0 arrives until 8
+cycles after ``out_de`` falls at the end of its last row. A histogram update loop is *empty* when no count update
+is in flight in any lane.
 
-- Writing ``CONTROL.ACCUMULATE`` makes a request. A request takes effect in the first cycle in which no output
-  frame is in progress and every update loop is empty. ``STATUS.PENDING`` is 1 from the write until then. Counting
-  is enabled for an output frame when ``STATUS.ACCUMULATING`` is 1 at the frame's start. So every frame is either
-  counted whole or not at all.
+- Every write to ``CONTROL`` makes a request, also one that leaves ``ACCUMULATE`` as it was. A request takes
+  effect in the first cycle in which no output frame is in progress and every update loop is empty.
+  ``STATUS.PENDING`` is 1 from the write until then. Counting is enabled for an output frame when
+  ``STATUS.ACCUMULATING`` is 1 at the frame's start. So every frame is either counted whole or not at all.
 - Writing 1 to ``CONTROL.BUILD`` requests a build, with ``CONTROL.CLEAR`` as written in the same write. The build
   starts under the same condition as an ``ACCUMULATE`` change, and ``STATUS.PENDING`` is 1 until it starts.
   ``STATUS.BUILD_BUSY`` is 1 from the start until the last table and histogram write.
 - An ``ACCUMULATE`` change and a build requested together take effect in the same cycle; the build uses the counts
   as they are.
-- A frame whose row 0 arrives while a build is pending or busy is passed with class 0 in every pixel, is not
-  counted, and sets the sticky bit ``STATUS.BUILD_OVERLAP``.
+- A frame whose output frame starts while a build is pending or busy is passed with class 0 in every pixel, is
+  not counted, and sets the sticky bit ``STATUS.BUILD_OVERLAP``.
 - A second build request while one is pending or busy is ignored.
 
 Registers
@@ -320,8 +325,8 @@ coefficients and the floors are in the pixel clock domain and return to their re
      - RO, W1C
      - 0
      - [0] ``ACCUMULATING``; [1] ``PENDING``; [2] ``BUILD_BUSY``; [3] ``FRAME_ACTIVE`` (an output frame is in
-       progress); [8] ``WINDOW_MISS`` (W1C); [9] ``BUILD_OVERLAP`` (W1C); [10] reserved for a saturation flag,
-       reads 0 (``SATURATION`` in the respin)
+       progress, shown from 4 cycles after the cycle in which A's row 0 arrives); [8] ``WINDOW_MISS`` (W1C);
+       [9] ``BUILD_OVERLAP`` (W1C); [10] reserved for a saturation flag, reads 0 (``SATURATION`` in the respin)
    * - 0x0010
      - ``A_WIDTH``
      - RW
@@ -331,7 +336,8 @@ coefficients and the floors are in the pixel clock domain and return to their re
      - ``A_HEIGHT``
      - RW
      - 1024
-     - [11:0] rows per A frame, 1 to 4095
+     - [11:0] rows per A frame, 1 to 4095. Each frame takes its height at its row 0, so a write takes effect at
+       the next frame's row 0.
    * - 0x0018
      - ``B_WIDTH``
      - RW
@@ -419,8 +425,11 @@ AHB-Lite slave
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain (bypassed
-while ``test_mode`` is 1).
+Either reset may be asserted asynchronously, at any time and for any length of time. The fabric domain leaves
+reset two ``fab_clk`` edges after ``fab_rst_n`` rises. The pixel domain leaves reset two ``pix_clk`` edges after a
+release permit from the fabric side rises, and the permit rises two, at most three, ``fab_clk`` edges after
+``pix_rst_n`` rises, whatever the state of ``fab_rst_n``. ``fab_clk`` must therefore be running for the pixel
+domain to leave reset. Both reset synchronizers are bypassed while ``test_mode`` is 1.
 
 Pixel-domain reset (``pix_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,13 +437,16 @@ Pixel-domain reset (``pix_rst_n`` alone)
 - The pixel pipeline, every register, coefficient and floor return to their reset values. Histogram and table
   contents are kept, including while a write is in flight: a count or class is either written completely or not
   at all, and no other word changes.
-- ``out_vsync``, ``out_hsync``, ``out_de`` and ``out_data`` are 0 from the assertion until the output period of
-  the first frame after release.
-- The channel inputs are ignored until the first A frame start after release. B lines are taken from the first B
-  frame start after release.
+- The channel inputs are ignored until the first A frame start after release. A rise of ``a_vsync`` is recognised
+  as a frame start only where ``a_vsync`` has been 0 in a cycle at least 3 ``fab_clk`` cycles plus 4 ``pix_clk``
+  cycles after ``pix_rst_n`` rises. B lines are taken from the first B frame start after release.
+- ``out_vsync``, ``out_hsync``, ``out_de`` and ``out_data`` are 0 from the assertion until output period p + 2,
+  where A's line period p holds the first frame start after release.
 - From at most 3 ``fab_clk`` cycles after ``pix_rst_n`` falls until at most 6 ``fab_clk`` cycles after it rises,
-  the pixel domain counts as in reset for AHB. A transfer waiting at the assertion, and every transfer in that
-  time, gets an ERROR response, and a write has no effect. A transfer that gets OKAY was executed completely.
+  the pixel domain counts as in reset for AHB. A transfer answered before that time may get an OKAY response. A
+  transfer waiting when that time begins, and every transfer during it, gets an ERROR response, and a write has no
+  effect. The exception is a ``HIST`` or ``TABLE`` write waiting at the assertion, which may have been written. A
+  transfer that gets OKAY was executed completely.
 
 Fabric-domain reset (``fab_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,5 +523,7 @@ Figures that verification uses
      - 2 line periods
    * - Build time
      - 530 cycles or less
+   * - Output frame start after the cycle in which A's row 0 arrives
+     - 3 cycles (4 cycles to ``STATUS.FRAME_ACTIVE``)
    * - Output frame end after the last ``out_de``
      - 8 cycles

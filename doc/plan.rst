@@ -27,7 +27,9 @@ in its lane in the east region, and leaves at the east edge two line periods and
    * - Unit
      - Function
    * - ``input_stage``
-     - registers both channels at the west pins and tracks frame, line and word position
+     - registers both channels at the west pins and tracks frame, line and word position. It takes a frame's
+       height from ``A_HEIGHT`` at the frame's row 0 and keeps it for the later rows, so a write of ``A_HEIGHT``
+       during a frame changes only the frames after it.
    * - ``a_line_delay``
      - delays A by two line periods in ``u_a_delay0`` and ``u_a_delay1``, used as one 512 x 128 memory with reads
        and writes on alternate cycles
@@ -132,8 +134,9 @@ as follows.
 - ``a_de`` rises at least 4 and at most 4,095 cycles after the start of its line period and falls at least 40
   cycles before the next, at the same offset in every row of a frame. At least two line periods without ``a_de`` follow the last row
   of a frame, because the last two output rows leave during that blanking.
-- A B frame whose ``b_vsync`` rises while A has no frame in progress belongs to the next A frame, and one that
-  rises after A's frame start and before A's row 0 belongs to that frame.
+- A B frame whose ``b_vsync`` rises while A has no frame in progress, before the line period of the next A
+  frame's row 0, belongs to the next A frame, and one that rises after A's frame start, up to and including the
+  line period of A's row 0, belongs to that frame.
 
 In an output period in which B delivers line m, the window is lines m - 3 to m - 1 read from the ring and line m
 taken live. In a period without a B line it is the four stored lines. Every held line carries the number of its B
@@ -195,7 +198,8 @@ Clocks, resets and crossings
    * - ``fab_clk``
      - func
      - 20.0
-     - AHB-Lite slave of the register bridge (50 MHz), asynchronous to ``pix_clk``
+     - AHB-Lite slave of the register bridge (50 MHz), asynchronous to ``pix_clk`` and at most half its frequency,
+       which 50 MHz meets at 128 MHz and at the 140 MHz grade
    * - both
      - shift
      - 40.0
@@ -204,21 +208,40 @@ Clocks, resets and crossings
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes. The pixel path reads no register of
 another clock, because all configuration lives in the pixel domain.
 
-Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain, bypassed while
-``test_mode`` is 1. ``reset_sync`` gives two outputs. ``rst_n`` asserts at once and releases on a clock edge, and
-resets the control logic. ``sync_rst_n`` asserts and releases on clock edges. Every register that feeds a macro's
-address, data or enable pins, and every loop register whose contents are written back, has no asynchronous reset
-and takes ``sync_rst_n`` as a synchronous reset. A reset that is asserted in the cycle of a write therefore either
-lets the write complete or stops it at a clock edge, and reset-tree skew can't change an address or data pin
-inside its setup window while the enable is still active.
+Each reset may be asserted asynchronously, at any time and for any length of time, and is released through
+``reset_sync`` in its own domain, bypassed while ``test_mode`` is 1. ``reset_sync`` gives two outputs. ``rst_n``
+asserts at once and releases on a clock edge, and resets the control logic. ``sync_rst_n`` asserts and releases on
+clock edges. Every register that feeds a macro's address, data or enable pins, and every loop register whose
+contents are written back, has no asynchronous reset and takes ``sync_rst_n`` as a synchronous reset. A reset that
+is asserted in the cycle of a write therefore either lets the write complete or stops it at a clock edge, and
+reset-tree skew can't change an address or data pin inside its setup window while the enable is still active.
+
+The fabric domain's ``reset_sync`` releases two ``fab_clk`` edges after ``fab_rst_n`` rises. The pixel domain's
+``reset_sync`` releases only once a permit from the register bridge is high, and then two ``pix_clk`` edges later.
+The permit is the bridge's pixel-reset status pair (``u_register_bridge.u_sync_pix_reset``), two ``fab_clk`` flops
+that ``pix_rst_n`` clears asynchronously, so it rises two, at most three, ``fab_clk`` edges after ``pix_rst_n``
+rises. ``fab_clk`` must therefore run for the pixel domain to leave reset, and ``fab_rst_n`` has no part in it.
 
 The register bridge is the only data crossing. A request and an acknowledge cross through two-flop synchronizers
 (``sync_2ff``), and the address and data stay stable while they are in flight. The pixel side takes a new request
-only after it has seen the request line low. The pixel-reset status enters the fabric domain through a flop pair
-that the pixel reset sets asynchronously, followed by two more ``fab_clk`` flops that the pixel reset does not
-touch. Only the last flop drives the bridge, which then withdraws any request and answers with ERROR within the
-bounds of section "Resets" of the interface specification. While the fabric domain itself is in reset the slave
-drives ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1 for one cycle, and is then idle.
+only on a rising edge of its synchronized request line, and its request synchronizer resets high. The pixel-reset
+status pair is followed by two more ``fab_clk`` flops that the pixel reset does not touch. Only the last of them
+drives the bridge, which then withdraws any request and answers with ERROR within the bounds of section "Resets" of
+the interface specification. The bridge can therefore still raise a request up to two ``fab_clk`` edges after
+``pix_rst_n`` falls, and drops it at the third. Because the pixel domain leaves reset only after the permit, its
+request synchronizer reads the line of such a request high from the start and takes no edge from it. No request
+raised after a pixel reset began is executed, whatever the pulse width. While the fabric domain itself is in reset
+the slave drives ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then both 1 for one cycle, and is then idle.
+
+The bridge needs ``fab_clk`` at no more than half the frequency of ``pix_clk``. Within that bound the pixel side
+has finished with a dropped transfer before the next transfer changes the address, data or request that the bridge
+holds. Above it, three cases fail:
+
+- After a pixel reset, with ``fab_clk`` more than about 2.3 times ``pix_clk``, the first transfer after the release
+  may never be answered.
+- A fabric reset during a crossing ``HIST`` read can let a waiting write reach the pixel side with the previous
+  write's data.
+- A register read in the first cycle after a fabric reset can return the dropped ``HIST`` read's data with OKAY.
 
 Paths between the clocks are bounded by ``set_max_delay -ignore_clock_latency`` to one pixel period, which is
 shorter than the synchronizers' latency, and carry ``set_false_path -hold``. No clock groups are used.
