@@ -76,9 +76,12 @@ set_max_delay -ignore_clock_latency 5.0 -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # register bridge crossing
-# The request and acknowledge cross through two-flop synchronizers and the address and data are held
-# stable while they are in flight, so every path between the clocks is bounded to one pixel period
-# (less than the synchronizer latency) and has no hold check.
+# The request, the acknowledge and the pixel domain's release permit cross through two-flop
+# synchronizers, and the address and data are held stable while a transfer is in flight. After a
+# fabric reset they stay valid for the pixel side only because fab_clk is at most half of pix_clk's
+# frequency, so the next transfer changes them after the pixel side has finished with the dropped
+# one. Every path between the clocks is bounded to one pixel period (less than the synchronizer
+# latency) and has no hold check.
 if {![info exists ::crossing_bound]} {
     set ::crossing_bound $::pix_period
 }

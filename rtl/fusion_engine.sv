@@ -51,6 +51,7 @@ module fusion_engine #(
 
   // resets
   logic                pix_reset_n;
+  logic                pix_release_permit;
   logic                pix_sync_reset_n;
   logic                fab_reset_n;
 
@@ -145,20 +146,22 @@ module fusion_engine #(
   assign scan_out = 16'd0;
 
   reset_sync u_reset_sync_pix (
-    .clk        (pix_clk),
-    .rst_in_n   (pix_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (pix_reset_n),
-    .sync_rst_n (pix_sync_reset_n)
+    .clk            (pix_clk),
+    .rst_in_n       (pix_rst_n),
+    .release_permit (pix_release_permit),
+    .test_mode      (test_mode),
+    .rst_n          (pix_reset_n),
+    .sync_rst_n     (pix_sync_reset_n)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_reset_sync_fab (
-    .clk        (fab_clk),
-    .rst_in_n   (fab_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (fab_reset_n),
-    .sync_rst_n ()
+    .clk            (fab_clk),
+    .rst_in_n       (fab_rst_n),
+    .release_permit (1'b1),
+    .test_mode      (test_mode),
+    .rst_n          (fab_reset_n),
+    .sync_rst_n     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -167,6 +170,7 @@ module fusion_engine #(
     .fab_rst_n     (fab_reset_n),
     .pix_rst_in_n  (pix_rst_n),
     .test_mode     (test_mode),
+    .pix_release_permit (pix_release_permit),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

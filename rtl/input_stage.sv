@@ -55,6 +55,8 @@ module input_stage #(
   logic                b_taken;
   logic                awaiting_row0;
   logic [11:0]         row_count;
+  logic [11:0]         frame_last_row;
+  logic [11:0]         last_row;
   logic [11:0]         period_count;
   logic [11:0]         period_now;
   logic                row_start;
@@ -132,6 +134,8 @@ module input_stage #(
   end
 
   assign period_now = line_start ? 12'd0 : period_count;
+  // a frame's height is taken from A_HEIGHT at its row 0 and kept for its later rows
+  assign last_row = (row_count == 12'd0) ? a_height - 12'd1 : frame_last_row;
   assign row_start = de & ~de_previous & armed;
   assign row_de = de & armed;
   assign b_word_valid = b_de_stage & b_taken;
@@ -149,6 +153,7 @@ module input_stage #(
       awaiting_row0 <= 1'b0;
       a_frame_id <= 2'd0;
       row_count <= 12'd0;
+      frame_last_row <= 12'd0;
       period_count <= 12'd0;
       frame_begin <= 1'b0;
     end else begin
@@ -169,6 +174,7 @@ module input_stage #(
       end else if (row_start) begin
         awaiting_row0 <= 1'b0;
         row_count <= row_count + 12'd1;
+        frame_last_row <= last_row;
       end
     end
   end
@@ -194,7 +200,7 @@ module input_stage #(
         current_offset <= period_now;
         current_length <= 10'd1;
         current_first <= row_count == 12'd0;
-        current_last <= row_count == a_height - 12'd1;
+        current_last <= row_count == last_row;
         row_odd <= row_count[0];
         current_frame_id <= a_frame_id;
       end else if (row_de && current_row) begin

@@ -3,6 +3,7 @@ module register_bridge (
   input  logic        fab_rst_n,
   input  logic        pix_rst_in_n,
   input  logic        test_mode,
+  output logic        pix_release_permit,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -57,7 +58,14 @@ module register_bridge (
   // bursts and protection are not decoded
   assign unused_inputs = ^{ahb_htrans[0], ahb_hburst, ahb_hprot, test_mode};
 
-  // pixel reset status: set asynchronously, then two more stages that the pixel reset does not touch
+  // pixel reset status: set asynchronously, then two more stages that the pixel reset does not touch.
+  // The status is also the pixel domain's release permit. The bridge may raise a request for up to
+  // two fab_clk edges after pix_rst_n falls, before pixel_running shows the reset, and drops it at the
+  // third. pixel_released is cleared at the fall and is high again two fab_clk edges after the rise at
+  // the earliest, so the pixel domain leaves reset only after the last such request has risen: its
+  // request synchronizer then reads the line high from the start and takes no edge from it.
+  assign pix_release_permit = pixel_released;
+
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_sync_pix_reset (

@@ -101,10 +101,10 @@ reason = "four-phase handshake of the register bridge: each line is held until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.address_hold", "u_register_bridge.wdata_hold", "u_register_bridge.write_hold"]
-reason = "held from before the request rises until the acknowledge is seen, and read by the pixel side only on a rising edge of the synchronized request"
+reason = "held from before the request rises until the acknowledge is seen, and read by the pixel side only on a rising edge of the synchronized request. After a fabric reset they stay valid for a dropped transfer only because fab_clk is at most half of pix_clk's frequency, so the next transfer changes them after the pixel side has finished with the dropped one"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_registers.reg_rdata", "u_control_registers.reg_error"]
 to = ["u_register_bridge.ahb_hrdata", "u_register_bridge.state"]
-reason = "held from before the acknowledge rises until the request falls, and taken by the fabric side only while the synchronized acknowledge is high"
+reason = "held from before the acknowledge rises until the request falls, and taken by the fabric side only while the synchronized acknowledge is high. After a fabric reset this holds for the next transfer only because fab_clk is at most half of pix_clk's frequency, so the pixel side has finished with the dropped transfer before the next one is requested"

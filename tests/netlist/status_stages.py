@@ -5,6 +5,9 @@ import sys
 from netlist_fault import FOLLOWED, OUTPUT_PINS, Netlist
 
 STATUS = "u_register_bridge.u_sync_pix_reset.q"
+# the status is also the pixel domain's release permit: besides the first fab_clk stage it may drive
+# the D pin of the first flop of the pixel reset synchronizer, and nothing else
+PERMIT = "u_reset_sync_pix.release_meta"
 SCAN_PINS = {"SCD", "SCE"}
 RESET_PINS = {"RESET_B", "SET_B"}
 
@@ -62,6 +65,12 @@ def reset_sources(netlist, net):
 def next_stage(netlist, source, stage):
     _, pins = netlist.instances[source]
     readers = loads(netlist, pins["Q"][0])
+    if stage == 1:
+        permit = [(name, pin) for name, pin in readers
+                  if name.split("$")[0] == PERMIT and pin == "D" and is_flop(netlist, name)]
+        if len(permit) != 1:
+            return None, f"{source} must drive the D pin of {PERMIT}, the pixel domain's release permit"
+        readers = [reader for reader in readers if reader not in permit]
     if len(readers) != 1 or readers[0][1] != "D" or not is_flop(netlist, readers[0][0]):
         shown = ", ".join(f"{name}/{pin}" for name, pin in readers[:6])
         return None, f"{source} must drive the D pin of one flop alone, but drives {shown or 'nothing'}"
@@ -100,7 +109,8 @@ def main():
             print(f"FAIL {problem}")
             return 1
         print(f"stage {stage}: {flop}")
-    print("PASS the pixel-reset status passes two fab_clk flops that the pixel reset does not reach")
+    print("PASS the pixel-reset status passes two fab_clk flops that the pixel reset does not reach, "
+          f"and drives {PERMIT} as the pixel domain's release permit")
     return 0
 
 

@@ -54,9 +54,12 @@ module bridge_harness (
     end
   end
 
+  logic        pix_release_permit;
+
   reset_sync u_reset_sync_pix (
     .clk        (pix_clk),
     .rst_in_n   (pix_rst_n),
+    .release_permit (pix_release_permit),
     .test_mode  (1'b0),
     .rst_n      (pix_reset_n),
     .sync_rst_n (pix_sync_reset_n)
@@ -66,6 +69,7 @@ module bridge_harness (
   reset_sync u_reset_sync_fab (
     .clk        (fab_clk),
     .rst_in_n   (fab_rst_n),
+    .release_permit (1'b1),
     .test_mode  (1'b0),
     .rst_n      (fab_reset_n),
     .sync_rst_n ()
@@ -76,6 +80,7 @@ module bridge_harness (
     .fab_rst_n     (fab_reset_n),
     .pix_rst_in_n  (pix_rst_n),
     .test_mode     (1'b0),
+    .pix_release_permit (pix_release_permit),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -86,9 +86,12 @@ module control_harness (
     end
   end
 
+  logic pix_release_permit;
+
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_in_n   (pix_rst_n),
+    .release_permit (pix_release_permit),
     .test_mode  (1'b0),
     .rst_n      (rst_n),
     .sync_rst_n (sync_rst_n)
@@ -98,6 +101,7 @@ module control_harness (
   reset_sync u_reset_sync_fab (
     .clk        (fab_clk),
     .rst_in_n   (fab_rst_n),
+    .release_permit (1'b1),
     .test_mode  (1'b0),
     .rst_n      (fab_reset_n),
     .sync_rst_n ()
@@ -109,6 +113,7 @@ module control_harness (
     .fab_rst_n     (fab_reset_n),
     .pix_rst_in_n  (pix_rst_n),
     .test_mode     (1'b0),
+    .pix_release_permit (pix_release_permit),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -50,9 +50,11 @@ module frame_harness (
     end
   end
 
+  // no fabric side here: the pixel domain's release permit is held high
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_in_n   (pix_rst_n),
+    .release_permit (1'b1),
     .test_mode  (1'b0),
     .rst_n      (rst_n),
     .sync_rst_n (sync_rst_n)
