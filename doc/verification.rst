@@ -75,9 +75,9 @@ without a transfer, and after a fabric reset two or three cycles of ERROR wait f
 Runs
 ----
 
-The runs are listed in ``design.json``. Together they take 19 s in Verilator as the sign-off builds them, one
-after the other on one thread (run R38). The last column gives the findings of the design review that each run
-covers.
+The runs are listed in ``design.json``. Together they take 18 s in Verilator, built as ``make bench-schedule``
+builds the testbench and run one after the other on one thread at 7.8125 ns. The longest are ``pix_reset_pulse``
+(4.5 s) and ``pix_reset`` (2.9 s). The last column gives the findings of the design review that each run covers.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,28 @@ covers.
        throughout
      - Resets, fabric-domain reset
      - 5, 13
+   * - ``test=height_change,seed=13``
+     - ``A_HEIGHT`` raised from 4 to 9 a few cycles after row 0 of a counted frame of 4 rows, with a build
+       requested in the frame, and lowered from 5 to 3 in a counted frame of 5 rows together with ``ACCUMULATE``
+       0 and a build, the floors at their reset value. Each frame keeps the height that it started with.
+       ``STATUS`` reads ``ACCUMULATING``, ``PENDING`` and ``FRAME_ACTIVE`` while row 3 of the second frame leaves,
+       and ``FRAME_ACTIVE`` and ``PENDING`` 0 after each frame. Every build finishes in time, and all counts and
+       tables are read back (every class 0 after the second build). The next frame is classed with the new table
+       and counted as requested
+     - Registers; Frames and requests
+     -
+   * - ``test=pix_reset_pulse,seed=14``
+     - pixel reset pulses of 0.4 ``pix_clk`` cycle and 0.1 to 2 ``fab_clk`` cycles, falling from half a
+       ``fab_clk`` cycle before to one and a half after the address phase of a waiting write to ``A_WIDTH`` or to
+       a ``HIST`` word, with ``fab_clk`` at 20 ns and again at 97 ns. Every transfer is answered. ``A_WIDTH``
+       holds its reset value after an ERROR and the written value after an OKAY, the ``HIST`` word the old or
+       the new value (the old one after an ERROR to a write that began in reset) and its neighbours their own.
+       ``OFFSET_X``, written before each pulse, reads 0. Reads from the write on are held to the reset window.
+       Frame starts 2 to 16 ``pix_clk`` edges after release must be seen from 3 ``fab_clk`` plus 4 ``pix_clk``
+       cycles on. The run prints the last ERROR and the first OKAY after the rise and the first edge at which a
+       frame start is seen
+     - Resets, pixel-domain reset
+     -
 
 Full-rate section
 ~~~~~~~~~~~~~~~~~
@@ -209,6 +231,9 @@ Where the specification leaves a choice, the testbench takes the reading below a
 - A build takes at least 200 cycles, so a frame whose row 0 arrives within 200 cycles of the build's start is
   always class 0, and a ``HIST`` or ``TABLE`` access in that time gets ERROR. The runs keep every other frame start
   at least 546 cycles after a build starts.
+- A frame during which ``A_HEIGHT`` changes is counted at the joint bins of the ``b_resampled`` values that it
+  outputs, because the specification leaves those values undefined but defines the counting. Its
+  ``b_resampled`` and class values are not compared.
 - A ``FLOOR`` write during a build changes the class of a bin only as far as that one floor moves, so every class
   after the build is the class with the old floor or the class with the new one.
 - In a period without an A row, a B line's words are timed by the ``a_de`` offset of its own frame, as
@@ -860,6 +885,9 @@ the rows that use it undefined.
 Open items
 ----------
 
+``design.json`` lists 14 runs, as does the respin's patched copy, and the sign-off command takes at most twelve.
+Its design check therefore fails on the item ``bench/runs`` until two runs move out of the list.
+
 No mutant of the sign-off command's draw survives without a proof. The proofs of mutants 2, 12 and 108 hold for
 input sequences that keep the interface specification's rules, and their parts are joined by written arguments,
 as are the wiring of each harness and the mapping of "no line they replace is still needed" onto the held window
@@ -934,7 +962,8 @@ The figures below are from the sign-off command's bench, coverage and mutant che
 Not checked
 -----------
 
-- Values outside a field's stated range, and configuration changes during a frame, whose results are undefined.
+- Values outside a field's stated range, and the ``b_resampled`` and class values of a frame during which the
+  configuration changes, which are undefined.
 - B words outside their slot, whose resampled values are undefined.
 - ``test_mode`` and scan shift, which the scan simulation covers.
 - Clock-domain timing beyond the phase that the seed gives the fabric clock.

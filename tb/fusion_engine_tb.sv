@@ -187,6 +187,9 @@ module fusion_engine_tb;
   real pixel_fall_time;
   real pixel_rise_time;
   int pixel_resets;
+  bit pulse_active;
+  bit observe_only;
+  bit vsync_seen;
 
   // errors
 
@@ -484,6 +487,12 @@ module fusion_engine_tb;
       next = find_period(output_index + 1);
     end
 
+    if (observe_only) begin
+      if (out_vsync === 1'b1)
+        vsync_seen = 1;
+      return;
+    end
+
     expected_vsync = 0;
     expected_hsync = 0;
     expected_de = 0;
@@ -498,9 +507,15 @@ module fusion_engine_tb;
           group = int'(offset);
           for (int lane = 0; lane < LANES; lane++) begin
             x = LANES * group + lane;
-            pixel_class = row_frame.class_zero ? 0 : model.class_of(lane, expected_joint[x]);
             a_value = row_frame.a_group(row_number, group, lane);
-            expected_data[36*lane +: 36] = {pixel_class[3:0], expected_b[x][15:0], a_value[15:0]};
+            // a frame whose configuration changed while it ran is counted at the bins of what it outputs
+            if (row_frame.values_undefined) begin
+              expected_joint[x] = joint_of(a_value, out_data[36*lane+16 +: 16]);
+              expected_data[36*lane +: 36] = {out_data[36*lane+16 +: 20], a_value[15:0]};
+            end else begin
+              pixel_class = row_frame.class_zero ? 0 : model.class_of(lane, expected_joint[x]);
+              expected_data[36*lane +: 36] = {pixel_class[3:0], expected_b[x][15:0], a_value[15:0]};
+            end
           end
         end
       end
@@ -2146,6 +2161,316 @@ module fusion_engine_tb;
     check_all_tables();
   endtask
 
+  task automatic wait_started(frame_data frame);
+    while (!frame.started)
+      @(posedge pix_clk);
+  endtask
+
+  task automatic expect_frame_over(frame_data frame);
+    int unsigned status;
+    check_status(status);
+    if (status[STATUS_FRAME_ACTIVE] || status[STATUS_PENDING])
+      fail($sformatf("STATUS %h after frame %0d has left, expected FRAME_ACTIVE and PENDING 0", status, frame.id));
+  endtask
+
+  // A_HEIGHT written in counted frames, each with a build requested in it. The frame keeps the height that it
+  // started with, and its b_resampled and class values are not compared.
+  task automatic test_height_change();
+    frame_data frames[$];
+    int unsigned status;
+    configure(16, 4, 'hC000, 'hC000, 'h2000, 'h6000, 0, 0, 48, 6);
+    program_coefficients(8, 1);
+    program_floors(1, 2);
+    init_memories();
+    random_tables(16);
+    control_write(32'h1);
+
+    // raised to 9 in a frame of 4 rows
+    frames.push_back(new_frame(3));
+    frames[0].values_undefined = 1;
+    run_frames(frames, 4, 4);
+    wait_started(frames[0]);
+    wait_pix(3);
+    write_register(ADDR_A_HEIGHT, 9);
+    control_write(32'h3);
+    check_status(status);
+    wait_output_done(frames[0]);
+    wait_pix(24);
+    expect_frame_over(frames[0]);
+    write_register(ADDR_A_HEIGHT, 4);
+    wait_build_done();
+    check_all_tables();
+
+    // the next frame is classed by the new tables and counted
+    frames.delete();
+    frames.push_back(new_frame(3));
+    run_and_wait(frames, 4, 4);
+    expect_sticky(0, 0);
+    check_all_hist();
+
+    // lowered to 3 in a frame of 5 rows, with ACCUMULATE off and a build requested, floors at reset value
+    configure(16, 5, 'hC000, 'hC000, 'h2000, 'h6000, 0, 0, 48, 6);
+    for (int f = 0; f < FLOORS; f++)
+      write_register(ADDR_FLOOR + 4 * f, 'h3FFFF);
+    frames.delete();
+    frames.push_back(new_frame(3));
+    frames[0].values_undefined = 1;
+    run_frames(frames, 4, 4);
+    wait_started(frames[0]);
+    wait_pix(3);
+    write_register(ADDR_A_HEIGHT, 3);
+    control_write(32'h2);
+    wait_output_row(frames[0], 3, 0);
+    check_status(status);
+    if (status[3:0] != 4'hB)
+      fail($sformatf("STATUS %h while row 3 of frame %0d leaves, expected ACCUMULATING, PENDING and FRAME_ACTIVE",
+                     status, frames[0].id));
+    wait_output_done(frames[0]);
+    wait_pix(24);
+    expect_frame_over(frames[0]);
+    wait_build_done();
+    check_all_tables();
+
+    // the next frame has 3 rows, class 0 everywhere and no count
+    configure(16, 3, 'hC000, 'hC000, 'h2000, 'h6000, 0, 0, 48, 6);
+    frames.delete();
+    frames.push_back(new_frame(3));
+    run_and_wait(frames, 4, 4);
+    expect_sticky(0, 0);
+    check_control();
+    check_all_hist();
+  endtask
+
+  task automatic reset_pulse_at(real fall, real width);
+    #(fall - $realtime);
+    pix_rst_n = 0;
+    #(width);
+    pix_rst_n = 1;
+    pulse_active = 0;
+  endtask
+
+  // One write waits while a pixel reset pulse falls offset after the edge that samples its address phase, then
+  // the written word is read until the pixel domain answers again.
+  task automatic pulse_during_write(bit to_hist, real offset, real width, inout real last_error,
+                                    inout real okay_low, inout real okay_high);
+    int lane;
+    int word;
+    int address;
+    int write_id;
+    int id;
+    int reads;
+    int unsigned earlier;
+    int unsigned old_word;
+    int unsigned new_word;
+    int unsigned expected;
+    int unsigned data;
+    real sample_edge;
+    real fall;
+    real rise;
+    real accept;
+    real first_okay;
+    bit error;
+    bit after_fall;
+
+    earlier = random.range(1, 'hFFFF);
+    write_register(ADDR_OFFSET_X, earlier);
+    lane = random.range(0, LANES - 1);
+    word = random.range(1, HIST_WORDS - 2);
+    new_word = random.next();
+    if (to_hist) begin
+      address = hist_address(lane, word);
+      old_word = model.hist_word(lane, word);
+    end else begin
+      address = ADDR_A_WIDTH;
+      if ((new_word & 'h3FF) == 'h200)
+        new_word = new_word ^ 1;
+    end
+
+    // the address phase is driven at the next edge and sampled one cycle later
+    @(posedge fab_clk);
+    #1;
+    write_id = ahb.queue_transfer(2'b10, address, 1, 2, new_word);
+    for (int i = 0; i < 8; i++)
+      id = ahb.queue_transfer(2'b10, address, 0, 2, 0);
+    @(posedge fab_clk);
+    sample_edge = $realtime + fab_period;
+    pulse_active = 1;
+    fork
+      reset_pulse_at(sample_edge + offset, width);
+    join_none
+    ahb.wait_done(id);
+
+    // reads back to back from the cycle after the write until one is answered OKAY after the pulse
+    reads = 8;
+    while ((pulse_active || ahb.transfers[id].error || ahb.transfers[id].t_accept < pixel_rise_time) &&
+           reads < 40) begin
+      id = ahb.queue_transfer(2'b10, address, 0, 2, 0);
+      ahb.wait_done(id);
+      reads++;
+    end
+    if (ahb.transfers[id].error) begin
+      fail($sformatf("no OKAY within 40 reads after a pulse of %0.1f ns", width));
+      return;
+    end
+
+    // every read after the write against the reset window
+    fall = pixel_fall_time;
+    rise = pixel_rise_time;
+    first_okay = -1.0;
+    for (int i = write_id + 1; i <= id; i++) begin
+      accept = ahb.transfers[i].t_accept;
+      if (ahb.transfers[i].error && accept > rise + 6 * fab_period + 0.01)
+        fail($sformatf("read accepted %0.2f cycles after pix_rst_n rose got ERROR", (accept - rise) / fab_period));
+      if (!ahb.transfers[i].error && accept > fall + 3 * fab_period + 0.01 && accept <= rise)
+        fail($sformatf("read accepted %0.2f cycles after pix_rst_n fell got OKAY in reset",
+                       (accept - fall) / fab_period));
+      if (ahb.transfers[i].error && accept > rise && (accept - rise) / fab_period > last_error)
+        last_error = (accept - rise) / fab_period;
+      if (!ahb.transfers[i].error && accept > rise && first_okay < 0.0)
+        first_okay = (accept - rise) / fab_period;
+    end
+    if (first_okay < okay_low)
+      okay_low = first_okay;
+    if (first_okay > okay_high)
+      okay_high = first_okay;
+
+    error = ahb.transfers[write_id].error;
+    after_fall = ahb.transfers[write_id].t_done > fall;
+    data = ahb.transfers[id].rdata;
+    if (to_hist) begin
+      if (!error)
+        expected = new_word;
+      else if (ahb.transfers[write_id].t_accept > fall + 3 * fab_period + 0.01)
+        expected = old_word;
+      else
+        expected = (data == new_word) ? new_word : old_word;
+      if (data !== expected)
+        fail($sformatf("HIST[%0d][%0d] reads %h after a write of %h answered %s, old word %h", lane, word, data,
+                       new_word, error ? "ERROR" : "OKAY", old_word));
+      model.write_hist_word(lane, word, data);
+      while ($realtime < rise + 8 * fab_period)
+        @(posedge fab_clk);
+      hist_read(lane, word - 1, 1, error);
+      hist_read(lane, word + 1, 1, error);
+      hist_read((lane + 1) % LANES, word, 1, error);
+    end else begin
+      if (error || !after_fall)
+        expected = model.reset_value(ADDR_A_WIDTH);
+      else if (ahb.transfers[write_id].t_accept > fall)
+        expected = new_word & 'h3FF;
+      else
+        expected = (data == (new_word & 'h3FF)) ? data : model.reset_value(ADDR_A_WIDTH);
+      if (data !== expected)
+        fail($sformatf("A_WIDTH reads %h after its write got %s, expected %h", data, error ? "ERROR" : "OKAY",
+                       expected));
+      model.write_field(ADDR_A_WIDTH, data);
+    end
+
+    // the reset acted on the register written before the pulse
+    ahb.read(ADDR_OFFSET_X, data, error);
+    if (error || data !== model.reset_value(ADDR_OFFSET_X))
+      fail($sformatf("OFFSET_X reads %h after a pulse of %0.1f ns, expected %h", data, width,
+                     model.reset_value(ADDR_OFFSET_X)));
+  endtask
+
+  // pulses from a fraction of a pixel cycle to two fabric cycles, falling from half a cycle before the address
+  // phase of a write to one and a half cycles after it
+  task automatic sweep_pulses(int positions);
+    real widths[$];
+    real last_error;
+    real okay_low;
+    real okay_high;
+    widths = '{0.4 * pix_period, 0.1 * fab_period, 0.25 * fab_period, 0.5 * fab_period, 0.75 * fab_period,
+               fab_period, 1.25 * fab_period, 1.45 * fab_period, 2.0 * fab_period};
+    last_error = 0.0;
+    okay_low = 1.0e9;
+    okay_high = 0.0;
+    foreach (widths[w])
+      for (int i = 0; i <= positions; i++)
+        for (int kind = 0; kind < 2; kind++)
+          pulse_during_write(kind == 1, fab_period * (-0.5 + 2.0 * i / positions), widths[w], last_error,
+                             okay_low, okay_high);
+    $display("%t fabric period %0.1f ns: last ERROR accepted %0.2f cycles after pix_rst_n rose, first OKAY %0.2f to %0.2f",
+             $realtime, fab_period, last_error, okay_low, okay_high);
+  endtask
+
+  // first pixel edge after pix_rst_n rises at which a rise of a_vsync starts a frame, seen on out_vsync
+  task automatic frame_start_after_pulse(int pixel_edge, int delay, output bit seen);
+    line_period period;
+    observe_only = 1;
+    vsync_seen = 0;
+    wait_pix(delay);
+    @(posedge pix_clk);
+    #(0.25 * pix_period);
+    pix_rst_n = 0;
+    #(3.0 * pix_period);
+    pix_rst_n = 1;
+    repeat (pixel_edge - 1)
+      @(negedge pix_clk);
+    for (int i = 0; i < 4; i++) begin
+      period = new(64, 2, 8);
+      period.vsync = i == 0;
+      pending_periods.push_back(period);
+    end
+    current.length = position;
+    wait_pix(4 * 64 + 40);
+    seen = vsync_seen;
+  endtask
+
+  task automatic test_pixel_reset_pulse();
+    bit seen[17];
+    bit missed[17];
+    int first_seen;
+    int always_seen;
+    int delay;
+    bit found;
+    bit error;
+    program_floors(1, 2);
+    init_memories();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < 16; i++)
+        hist_write(lane, random.range(0, HIST_WORDS - 1), random.next(), error);
+
+    sweep_pulses(16);
+
+    // frame starts from 2 to 16 pixel edges after release, three fabric phases each
+    for (int pixel_edge = 2; pixel_edge <= 16; pixel_edge++) begin
+      seen[pixel_edge] = 0;
+      missed[pixel_edge] = 0;
+      for (int trial = 0; trial < 3; trial++) begin
+        delay = random.range(0, 7);
+        frame_start_after_pulse(pixel_edge, delay, found);
+        if (!found && (pixel_edge - 1.25) * pix_period >= 3 * fab_period + 4 * pix_period)
+          fail($sformatf("frame start with a_vsync sampled at pixel edge %0d after pix_rst_n rose not seen", pixel_edge));
+        if (found)
+          seen[pixel_edge] = 1;
+        else
+          missed[pixel_edge] = 1;
+      end
+    end
+    pulse_pixel_reset(2);
+    observe_only = 0;
+    wait_fab(10);
+    first_seen = 0;
+    always_seen = 0;
+    for (int pixel_edge = 16; pixel_edge >= 2; pixel_edge--) begin
+      if (seen[pixel_edge])
+        first_seen = pixel_edge;
+      if (!missed[pixel_edge] && (always_seen == pixel_edge + 1 || pixel_edge == 16))
+        always_seen = pixel_edge;
+    end
+    $display("%t frame start after pix_rst_n rises: a_vsync first seen at pixel edge %0d, in every trial from edge %0d",
+             $realtime, first_seen, always_seen);
+
+    fab_period = 97.0;
+    wait_fab(4);
+    sweep_pulses(8);
+    fab_period = 20.0;
+    wait_fab(4);
+    check_all_hist();
+    check_all_tables();
+  endtask
+
   // run
 
   initial begin
@@ -2191,6 +2516,9 @@ module fusion_engine_tb;
     pixel_fall_time = 0.0;
     pixel_rise_time = 0.0;
     pixel_resets = 0;
+    pulse_active = 0;
+    observe_only = 0;
+    vsync_seen = 0;
     track_accumulating = new();
     track_pending = new();
     track_busy = new();
@@ -2258,6 +2586,8 @@ module fusion_engine_tb;
       "ahb": test_ahb();
       "pix_reset": test_pixel_reset();
       "fab_reset": test_fabric_reset();
+      "height_change": test_height_change();
+      "pix_reset_pulse": test_pixel_reset_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -64,6 +64,7 @@ package fusion_tb_pkg;
     bit no_b;
     int first_line_mode;
     int word_jitter;
+    bit values_undefined;
 
     // state seen by the scoreboard
     bit started;
@@ -87,6 +88,7 @@ package fusion_tb_pkg;
       no_b = 0;
       first_line_mode = 0;
       word_jitter = 4;
+      values_undefined = 0;
     endfunction
 
     function void fill_random(random_source random);
