@@ -74,6 +74,12 @@ from = ["u_register_bridge.request", "u_register_bridge.acknowledge"]
 reason = "four-phase handshake of the register bridge: each line is held until the other side answers, and enters the other domain through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.u_sync_pix_reset.q"]
+modes = ["func"]
+reason = "the pixel domain's release permit: a level that pix_rst_n clears asynchronously and that rises two fab_clk edges after pix_rst_n rises, taken by the two flops of the pixel reset synchronizer, whose output releases the pixel domain"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.address_hold", "u_register_bridge.wdata_hold", "u_register_bridge.write_hold"]
 reason = "held from before the request rises until the acknowledge is seen, and read by the pixel side only on a rising edge of the synchronized request. After a fabric reset they stay valid for a dropped transfer only because fab_clk is at most half of pix_clk's frequency, so the next transfer changes them after the pixel side has finished with the dropped one"
