@@ -74,9 +74,7 @@
       "+test=build +seed=8",
       "+test=ahb +seed=9",
       "+test=pix_reset +seed=10",
-      "+test=fab_reset +seed=11",
-      "+test=height_change +seed=13",
-      "+test=pix_reset_pulse +seed=14"
+      "+test=fab_reset +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

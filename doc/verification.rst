@@ -75,9 +75,10 @@ without a transfer, and after a fabric reset two or three cycles of ERROR wait f
 Runs
 ----
 
-The runs are listed in ``design.json``. Together they take 18 s in Verilator, built as ``make bench-schedule``
-builds the testbench and run one after the other on one thread at 7.8125 ns. The longest are ``pix_reset_pulse``
-(4.5 s) and ``pix_reset`` (2.9 s). The last column gives the findings of the design review that each run covers.
+The runs are listed in ``design.json``. Together they take about 21 s in Verilator, built as ``make
+bench-schedule`` builds the testbench and run one after the other on one thread at 7.8125 ns (run R39). The
+longest are ``pix_reset`` (6.8 s) and ``build`` (5.0 s). The last column gives the findings of the design
+review that each run covers.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,8 @@ builds the testbench and run one after the other on one thread at 7.8125 ns. The
        throughout
      - Resets, fabric-domain reset
      - 5, 13
-   * - ``test=height_change,seed=13``
-     - ``A_HEIGHT`` raised from 4 to 9 a few cycles after row 0 of a counted frame of 4 rows, with a build
+   * - ``test=build,seed=8``, second part
+     - after the builds above, ``A_HEIGHT`` raised from 4 to 9 a few cycles after row 0 of a counted frame of 4 rows, with a build
        requested in the frame, and lowered from 5 to 3 in a counted frame of 5 rows together with ``ACCUMULATE``
        0 and a build, the floors at their reset value. Each frame keeps the height that it started with.
        ``STATUS`` reads ``ACCUMULATING``, ``PENDING`` and ``FRAME_ACTIVE`` while row 3 of the second frame leaves,
@@ -170,8 +171,8 @@ builds the testbench and run one after the other on one thread at 7.8125 ns. The
        and counted as requested
      - Registers; Frames and requests
      -
-   * - ``test=pix_reset_pulse,seed=14``
-     - pixel reset pulses of 0.4 ``pix_clk`` cycle and 0.1 to 2 ``fab_clk`` cycles, falling from half a
+   * - ``test=pix_reset,seed=10``, second part
+     - after the resets above, pixel reset pulses of 0.4 ``pix_clk`` cycle and 0.1 to 2 ``fab_clk`` cycles, falling from half a
        ``fab_clk`` cycle before to one and a half after the address phase of a waiting write to ``A_WIDTH`` or to
        a ``HIST`` word, with ``fab_clk`` at 20 ns and again at 97 ns. Every transfer is answered. ``A_WIDTH``
        holds its reset value after an ERROR and the written value after an OKAY, the ``HIST`` word the old or
@@ -797,6 +798,33 @@ values the specification leaves undefined, is not covered.
      - 3 s
      - ``pix_b`` free also when valid: fails at ``pix_class`` (1 s)
 
+
+Requests after a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_request`` wires the register bridge to both reset synchronizers as ``fusion_engine`` does, with the AHB
+inputs, both resets and the pixel side's answers free. It proves that ``reg_req`` stays 0 from a fall of
+``pix_rst_n`` until ``pix_rst_n`` has been high for four rising edges of ``fab_clk``, for every pulse width, so no
+request that the bridge raises before it sees a pixel reset reaches the pixel side. Every ``fab_clk`` period holds
+at least two rising edges of ``pix_clk``, as the bound on ``fab_clk`` in the interface specification requires, and
+its length is otherwise free. The fabric reset is free too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method
+     - Time
+     - Self-test, result
+   * - ``reset_request``
+     - property-directed reachability
+     - 1 s
+     - the pixel domain released without the bridge's permit: a request raised after the fall is executed
+       (bounded model check, 1 s)
+
+Its reachability run reaches a request executed after a pixel reset pulse shorter than 1.5 ``pix_clk`` cycles.
+The times are those of single runs on a loaded machine in run R39.
+
 Planted faults
 --------------
 
@@ -884,9 +912,6 @@ the rows that use it undefined.
 
 Open items
 ----------
-
-``design.json`` lists 14 runs, as does the respin's patched copy, and the sign-off command takes at most twelve.
-Its design check therefore fails on the item ``bench/runs`` until two runs move out of the list.
 
 No mutant of the sign-off command's draw survives without a proof. The proofs of mutants 2, 12 and 108 hold for
 input sequences that keep the interface specification's rules, and their parts are joined by written arguments,

@@ -2582,9 +2582,15 @@ module fusion_engine_tb;
       "own_line_late": test_own_line(6, 15);
       "own_line_early": test_own_line(15, 6);
       "histogram": test_histogram();
-      "build": test_build();
+      "build": begin
+        test_build();
+        test_height_change();
+      end
       "ahb": test_ahb();
-      "pix_reset": test_pixel_reset();
+      "pix_reset": begin
+        test_pixel_reset();
+        test_pixel_reset_pulse();
+      end
       "fab_reset": test_fabric_reset();
       "height_change": test_height_change();
       "pix_reset_pulse": test_pixel_reset_pulse();
