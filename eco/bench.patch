@@ -17,7 +17,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    real pixel_fall_time;
    real pixel_rise_time;
    int pixel_resets;
-@@ -532,6 +534,8 @@
+@@ -547,6 +549,8 @@
          entry.cycle = sampled;
          entry.lane = lane;
          entry.joint = expected_joint[LANES * group + lane];
@@ -26,7 +26,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
          model.count(lane, entry.joint);
          count_log.push_back(entry);
        end
-@@ -568,6 +572,7 @@
+@@ -583,6 +587,7 @@
        track_miss.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_overlap.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
        track_build.change(pixel_fall_time, pixel_rise_time + 8 * fab_period, 0);
@@ -34,7 +34,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      end
    end
  
-@@ -714,7 +719,7 @@
+@@ -729,7 +734,7 @@
      ahb.read(ADDR_STATUS, data, error);
      if (error)
        fail("STATUS read got ERROR");
@@ -43,7 +43,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
        fail($sformatf("STATUS reserved bits set: %h", data));
      check_bit("ACCUMULATING", track_accumulating, t0, $realtime, data[STATUS_ACCUMULATING]);
      check_bit("PENDING", track_pending, t0, $realtime, data[STATUS_PENDING]);
-@@ -722,6 +727,7 @@
+@@ -737,6 +742,7 @@
      check_bit("FRAME_ACTIVE", track_active, t0, $realtime, data[STATUS_FRAME_ACTIVE]);
      check_bit("WINDOW_MISS", track_miss, t0, $realtime, data[STATUS_WINDOW_MISS]);
      check_bit("BUILD_OVERLAP", track_overlap, t0, $realtime, data[STATUS_BUILD_OVERLAP]);
@@ -51,7 +51,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    endtask
  
    task automatic check_control();
-@@ -756,6 +762,10 @@
+@@ -771,6 +777,10 @@
        model_overlap = 0;
        track_overlap.change(t0, $realtime, 0);
      end
@@ -62,7 +62,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    endtask
  
    // guarded memories
-@@ -1513,7 +1523,7 @@
+@@ -1528,7 +1538,7 @@
      check_some_hist(8);
  
      // a FLOOR write during a build gives each bin the old or the new floor
@@ -71,7 +71,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      other.hist = model.hist;
      other.floor_level = model.floor_level;
      control_write(32'h2);
-@@ -2016,7 +2026,7 @@
+@@ -2031,7 +2041,7 @@
      check_some_hist(16);
  
      // in the middle of a build with CLEAR, every class and count is old or new
@@ -80,7 +80,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      old_model.hist = model.hist;
      old_model.class_table = model.class_table;
      control_write(32'h6);
-@@ -2146,6 +2156,211 @@
+@@ -2471,6 +2481,211 @@
      check_all_tables();
    endtask
  
@@ -292,7 +292,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
    // run
  
    initial begin
-@@ -2198,6 +2413,7 @@
+@@ -2526,6 +2741,7 @@
      track_miss = new();
      track_overlap = new();
      track_build = new();
@@ -300,7 +300,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      foreach (uncertain[lane, bin])
        uncertain[lane][bin] = 0;
      if (!$value$plusargs("test=%s", test_name))
-@@ -2205,7 +2421,7 @@
+@@ -2533,7 +2749,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random = new(seed);
@@ -309,7 +309,7 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
      period_length = 80;
      length_jitter = 6;
      de_offset = 8;
-@@ -2249,10 +2465,14 @@
+@@ -2577,10 +2793,14 @@
        "ratio15": test_ratio('hAAAA, 3, 0, 0);
        "ratio2": test_ratio('h8000, 2, 1, 1000);
        "ratio12": test_ratio('hD555, 3, 0, 0);
@@ -323,5 +323,5 @@ diff --git a/tb/fusion_engine_tb.sv b/tb/fusion_engine_tb.sv
        "own_line_early": test_own_line(15, 6);
 +      "saturation": test_saturation();
        "histogram": test_histogram();
-       "build": test_build();
-       "ahb": test_ahb();
+       "build": begin
+         test_build();
