@@ -7,7 +7,7 @@ fusion_engine,bench_lane_pixels_per_cycle,1
 fusion_engine,cell_area_um2,1.69569e+06
 fusion_engine,core_area_um2,4.4191e+06
 fusion_engine,die_area_um2,4.52004e+06
-fusion_engine,excepted_endpoints,2146
+fusion_engine,excepted_endpoints,2150
 fusion_engine,exceptions,15
 fusion_engine,hold_slack_ns,0.039684
 fusion_engine,max_delays_ns,52.8125
@@ -25,7 +25,7 @@ fusion_engine_140,bench_lane_pixels_per_cycle,1
 fusion_engine_140,cell_area_um2,1.71462e+06
 fusion_engine_140,core_area_um2,4.4191e+06
 fusion_engine_140,die_area_um2,4.52004e+06
-fusion_engine_140,excepted_endpoints,2146
+fusion_engine_140,excepted_endpoints,2150
 fusion_engine_140,exceptions,15
 fusion_engine_140,hold_slack_ns,0.018187
 fusion_engine_140,max_delays_ns,59.2857
@@ -43,7 +43,7 @@ fusion_engine_respin,bench_lane_pixels_per_cycle,1
 fusion_engine_respin,cell_area_um2,1.69569e+06
 fusion_engine_respin,core_area_um2,4.4191e+06
 fusion_engine_respin,die_area_um2,4.52004e+06
-fusion_engine_respin,excepted_endpoints,2150
+fusion_engine_respin,excepted_endpoints,2154
 fusion_engine_respin,exceptions,15
 fusion_engine_respin,hold_slack_ns,0.039684
 fusion_engine_respin,max_delays_ns,52.8125
