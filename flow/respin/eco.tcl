@@ -136,6 +136,32 @@ proc distance {a b} {
     lassign [location $b] bx by
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
+proc midpoint {a b} {
+    lassign [location $a] ax ay
+    lassign [location $b] bx by
+    list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]
+}
+# the spare grid inverter nearest to a point that no gate of the change uses yet
+proc nearest_free_inverter {point} {
+    global gates
+    lassign $point x y
+    set near ""
+    set best 1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_\d+_\d+_inv$} [$inst getName]]} continue
+        if {[lsearch -exact [concat {*}[dict values $gates]] [$inst getName]] >= 0} continue
+        lassign [location $inst] ix iy
+        set reach [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$reach < $best} {
+            set best $reach
+            set near $inst
+        }
+    }
+    if {$near eq ""} {
+        error "respin: no free spare inverter near ($x, $y)"
+    }
+    return $near
+}
 proc tie_driven {net master} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[[$iterm getInst] getMaster] getName] eq $master} {
@@ -464,7 +490,24 @@ foreach event $saturation_n pin {A B C D} {
 }
 wire $nand4 Y $any sticky
 set nand2 [inst ${group}_nand2]
-wire $nand2 A [tap [find_net u_control_registers.status_write] $nand2] sticky
+set status_write [tap [find_net u_control_registers.status_write] $nand2]
+set writer [driver_of $status_write]
+# The write strobe's gate can stand a millimetre from the group, and alone it would drive that wire
+# with an edge over the slow corner's limit (2.69 ns against 2.51, R39). Over 150 um it comes through
+# a spare inverter near the middle of the way and one near the group.
+if {$writer ne "" && [distance [$writer getInst] $nand2] > 150.0} {
+    set middle [nearest_free_inverter [midpoint [$writer getInst] $nand2]]
+    set write_n [new_net respin_status_write_n]
+    wire $middle A $status_write sticky
+    wire $middle Y $write_n sticky
+    set last [nearest_free_inverter [location $nand2]]
+    set status_write [new_net respin_status_write]
+    wire $last A $write_n sticky
+    wire $last Y $status_write sticky
+    note [format "clear: the write strobe from %s (%.0f um away) through %s and %s" \
+        [[$writer getInst] getName] [distance [$writer getInst] $nand2] [$middle getName] [$last getName]]
+}
+wire $nand2 A $status_write sticky
 wire $nand2 B [tap [output_net [find_flop {^u_register_bridge\.wdata_hold\[10\]}] Q] $nand2] sticky
 set clear_n [new_net respin_clear_n]
 wire $nand2 Y $clear_n sticky
