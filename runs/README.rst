@@ -311,3 +311,13 @@ The releases, with their commits, runs, verdicts, results and open items, are de
      - 0
      - 1.70 (base)
      - `R38 <r38_full_rate_power.rst>`_
+   * - R39
+     - RTL mends (frame height at row 0, pixel reset release on the bridge's permit); all three designs laid out
+       again and signed off, the respin's strobe through two spare inverters
+     - +0.292 (base, sign-off)
+     - 0
+     - +0.050 (base, sign-off)
+     - 0
+     - 0
+     - 1.70 (base)
+     - `R39 <r39_rtl_mends.rst>`_
