@@ -326,6 +326,22 @@ module control_harness (
     end
   end
 
+  // invariants: the pixel reset's release follows the bridge's status pair, which pix_rst_n clears,
+  // so neither synchronizer has a later stage released ahead of an earlier one
+  always_comb begin
+    if (started) begin
+      if (u_register_bridge.u_sync_pix_reset.q) begin
+        assert (u_register_bridge.u_sync_pix_reset.meta);
+      end
+      if (u_reset_sync.release_meta) begin
+        assert (pix_release_permit);
+      end
+      if (u_reset_sync.release_q) begin
+        assert (u_reset_sync.release_meta);
+      end
+    end
+  end
+
   // invariants: builds, frames and lookups
   always_comb begin
     if (started) begin

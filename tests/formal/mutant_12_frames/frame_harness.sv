@@ -545,6 +545,7 @@ module frame_harness (
         assert (frame_height == a_height);
       end
       if (have_frame) begin
+        assert (u_input_stage.frame_last_row == frame_height - 12'd1);
         assert (row_count <= frame_height);
         if (u_input_stage.current_last) begin
           assert (row_count == 12'd0 || row_count == frame_height);
