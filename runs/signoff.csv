@@ -30,7 +30,7 @@ fusion_engine_140,exceptions,15
 fusion_engine_140,hold_slack_ns,0.018187
 fusion_engine_140,max_delays_ns,59.2857
 fusion_engine_140,period_ns,7.14286
-fusion_engine_140,power_mw,234.584
+fusion_engine_140,power_mw,228.375
 fusion_engine_140,setup_slack_ns,0.059392
 fusion_engine_140,synth_cells,81713
 fusion_engine_140,timed_endpoints,65372
