@@ -161,10 +161,10 @@ respin's gate counts.
      - The respin's script was first run on the grade's routed database in run R32 and stopped before any change:
        the grade's routed repair had taken out the inverter pair around one operand bit that the change taps. The
        script now reads such a bit's complement, found from the synthesized netlist, through a spare inverter
-       (the base's change is byte-identical). Run on the grade (R37), the change is equivalent to the patched RTL
-       and misses setup at 7.143 ns by up to 0.474 ns, so it is stated as not fitting the grade (README, section
+       (the base's change is byte-identical). Run on the grade (R40), the change is equivalent to the patched RTL
+       and misses setup at 7.143 ns by up to 0.370 ns, so it is stated as not fitting the grade (README, section
        "Status"; integration notes, section "Speed grades").
-     - ``make grade-respin`` (room report and equivalence; runs/, record R37)
+     - ``make grade-respin`` (room report and equivalence; runs/, records R37 and R40)
    * - 18
      - An open setup could ship as a 140 MHz part, because SIGNOFF OPEN exits 0 and ``make signoff`` counted it as
        a pass.

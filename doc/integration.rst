@@ -120,7 +120,7 @@ each crossing. A TopMetal2 strap at least 6 um wide lets a crossing hold a 3 x 3
 
 The specification limits static IR drop to 3% per rail, 36 mV at the typical 1.20 V. The block is one level, so
 this limit is its own and no share of it goes to a level below. At sustained full rate sign-off measured, with the
-block's TopMetal1 pins as ideal supplies (run R38):
+block's TopMetal1 pins as ideal supplies (run R40):
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +131,13 @@ block's TopMetal1 pins as ideal supplies (run R38):
      - ``VSS``
      - Left to the chip
    * - base and respin, 128 MHz
-     - 1.04 mV (0.086%)
-     - 0.65 mV (0.054%)
-     - 34.96 mV (2.91%)
+     - 0.77 mV (0.064%)
+     - 0.80 mV (0.066%)
+     - 35.20 mV (2.93%)
    * - 140 MHz grade
-     - 0.86 mV (0.072%)
-     - 1.15 mV (0.096%)
-     - 34.85 mV (2.90%)
+     - 0.80 mV (0.067%)
+     - 1.43 mV (0.119%)
+     - 34.57 mV (2.88%)
 
 The rest of the limit is left to the chip's grid between its bumps and the block's pins, and the drop there adds to
 the block's. Because sign-off feeds the TopMetal1 straps along their whole length, the drop along a strap between
@@ -153,7 +153,7 @@ horizontal and vertical blanking, a pixel group in every cycle of ``a_de`` on ev
 the worst case. Sign-off measures it on the full-rate window of the testbench's workload run, eight line periods
 in which a pixel group and a B word enter in 92.1% of the cycles, at the typical corner (1.20 V, 25 C).
 
-.. list-table:: Power at sustained full rate, ratio 1, in mW (sign-off, run R38)
+.. list-table:: Power at sustained full rate, ratio 1, in mW (sign-off, run R40)
    :header-rows: 1
    :widths: 28 18 18 18
 
@@ -164,31 +164,31 @@ in which a pixel group and a B word enter in 92.1% of the cycles, at the typical
    * - SRAM macros
      - 85.6
      - 85.6
-     - 93.7
+     - 93.5
    * - clock network
-     - 22.6
-     - 22.6
-     - 32.3
+     - 23.2
+     - 23.2
+     - 25.8
    * - registers
-     - 77.8
-     - 77.8
-     - 84.8
+     - 78.4
+     - 78.4
+     - 85.0
    * - logic
-     - 22.3
      - 22.4
-     - 23.7
+     - 22.4
+     - 24.1
    * - sign-off total
-     - 208.3
-     - 208.4
-     - 234.6
+     - 209.6
+     - 209.6
+     - 228.4
    * - SRAM accesses that the timer leaves out
      - 12.1
      - 12.1
      - 13.3
    * - budget for the chip
-     - 220.4 mW, 183.7 mA
-     - 220.5 mW, 183.8 mA
-     - 247.9 mW, 206.6 mA
+     - 221.7 mW, 184.7 mA
+     - 221.8 mW, 184.8 mA
+     - 241.7 mW, 201.4 mA
 
 The chip must add the SRAM accesses that the timer leaves out to the sign-off's total. The timer takes the duties
 of each SRAM's enables as independent, while the wrappers drive MEN with REN or WEN and REN as the complement of WEN,
@@ -198,7 +198,7 @@ the slow corner's 125 C is not analysed. Activity comes from a simulation withou
 not included.
 
 Release 1.2 gave estimates of 221.6 mW and about 250 mW for the two grades, scaled from the workload run. Sign-off
-with every access counted is 0.5% and 0.9% below them.
+with every access counted is 0.05% above the first and 3.3% below the second.
 
 Fill
 ----
@@ -531,22 +531,22 @@ a 140 MHz part. What the chip sees differs in these ways:
      - the grade's own views (``make handoff`` writes them into ``build/grade140/views/base``); the SRAM clocks
        lead the registers inside the block, which the views include
    * - power, sustained full rate
-     - 208.3 mW by sign-off, 220.4 mW with every SRAM access (R38, section "Power consumption")
-     - 234.6 mW by sign-off, 247.9 mW with every SRAM access (R38)
+     - 209.6 mW by sign-off, 221.7 mW with every SRAM access (R40, section "Power consumption")
+     - 228.4 mW by sign-off, 241.7 mW with every SRAM access (R40)
    * - static drop, sustained full rate
-     - 1.04 mV on ``VDD``, 0.65 mV on ``VSS`` (R38)
-     - 0.86 mV on ``VDD``, 1.15 mV on ``VSS`` (R38)
+     - 0.77 mV on ``VDD``, 0.80 mV on ``VSS`` (R40)
+     - 0.80 mV on ``VDD``, 1.43 mV on ``VSS`` (R40)
    * - utilization
-     - 66.2% at the start, 74.9% routed
-     - 66.3% at the start, 75.4% routed (R32)
+     - 66.2% at the start, 75.0% routed (R40)
+     - 66.4% at the start, 75.3% routed (R40)
    * - outline, pins, supply pins, fill rules, grid
      - 
-     - the same; ``make compare-pins`` found the grade's LEF equal to the base's (418 pins, 518 shapes, R32)
+     - the same; ``make compare-pins`` found the grade's LEF equal to the base's (418 pins, 518 shapes, R40)
 
 The grade's clock tree leads each SRAM's read clock ahead of the registers by up to about 1 ns, inside the block.
-The block's clock pin, its insertion delay (at most 3.0 ns at the slow corner, 2.63 ns in R32) and the port
+The block's clock pin, its insertion delay (at most 3.0 ns at the slow corner, 2.71 ns by the flow's report and 2.32 ns mean by sign-off in R40) and the port
 budgets are as for the base. The stepping's metal-only change does not fit the grade: run on the grade's routed
-database (``make grade-respin``, run R37), it misses setup at 7.143 ns by up to 0.474 ns in the lanes' increment
+database (``make grade-respin``, run R40), it misses setup at 7.143 ns by up to 0.370 ns in the lanes' increment
 paths, so the grade is delivered with the base revision's function only (README, section "Status").
 
 Respin revision

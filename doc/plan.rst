@@ -617,7 +617,7 @@ interface allows, and so does a B word. The activity of every pin is counted in 
 routed netlist without cell delays, so glitches are left out. Each design runs at its own period, so the 140 MHz
 grade's window is 31.8 us against the base's 34.7 us.
 
-.. list-table:: Power in mW at the typical corner, sign-off (run R38)
+.. list-table:: Power in mW at the typical corner, sign-off (run R40)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -630,27 +630,27 @@ grade's window is 31.8 us against the base's 34.7 us.
      - 10.8
      - 85.6
      - 85.6
-     - 93.7
+     - 93.5
    * - clock network
      - 10.8
-     - 22.6
-     - 22.6
-     - 32.3
+     - 23.2
+     - 23.2
+     - 25.8
    * - registers
      - 26.6
-     - 77.8
-     - 77.8
-     - 84.8
+     - 78.4
+     - 78.4
+     - 85.0
    * - logic
      - 3.9
-     - 22.3
      - 22.4
-     - 23.7
+     - 22.4
+     - 24.1
    * - total
      - 52.2
-     - 208.3
-     - 208.4
-     - 234.6
+     - 209.6
+     - 209.6
+     - 228.4
    * - SRAM accesses that the timer leaves out (``make macro-access``)
      - 7.3
      - 12.1
@@ -658,14 +658,14 @@ grade's window is 31.8 us against the base's 34.7 us.
      - 13.3
    * - total with every SRAM access
      - 59.5
-     - 220.4
-     - 220.5
-     - 247.9
+     - 221.7
+     - 221.8
+     - 241.7
    * - current at 1.20 V (mA), with every SRAM access
      - 49.6
-     - 183.7
-     - 183.8
-     - 206.6
+     - 184.7
+     - 184.8
+     - 201.4
 
 The workload column prices the whole workload run of release 1.2's bench (186.5 us), which carries a pixel group
 in 16% of its cycles. The respin differs from the base only by its spare cells in use. Leakage is 0.02 mW in every
@@ -681,7 +681,7 @@ single-port macro in p·(1 - w)² instead of p - w, where p is the enable's duty
 macro-access`` repeats the timer's weighting and the true one from the sign-off's own duties and the kit's
 Liberty:
 
-.. list-table:: SRAM clock-pin power in mW at full rate, base (R38)
+.. list-table:: SRAM clock-pin power in mW at full rate, base (R40)
    :header-rows: 1
    :widths: 30 10 18 14 14 14
 
@@ -794,7 +794,7 @@ grade's larger tree showed on the workload run (R32). Two groups differ by more 
 
 The first estimate of this plan, 240 mW, assumed every SRAM accessed in every cycle (both ports of a two-port
 macro), four fifths of the registers clocked and 0.15 transitions a logic cell and cycle. Sign-off at full rate,
-with every SRAM access counted, gives 220.4 mW at 128 MHz and 247.9 mW at 140 MHz.
+with every SRAM access counted, gives 221.7 mW at 128 MHz and 241.7 mW at 140 MHz (run R40).
 
 Static drop
 ~~~~~~~~~~~
@@ -804,8 +804,8 @@ The share of the drop is the same at the slow corner's 1.08 V, because the curre
 
 The grid was sized with the first estimate of this plan, 240 mW or 200 mA a rail, and with the current density of
 its densest part, a two-port macro at 10.2 mA over 0.151 mm2, or 67 mA/mm2 (6.7e-8 A/um2), everywhere. At sustained
-full rate, with every SRAM access counted, sign-off gives 183.7 mA at 128 MHz and 206.6 mA at 140 MHz (R38, section
-"Power"), within 4% of the sized current. The standard cells are denser in places. The densest 75.6 um tile, input
+full rate, with every SRAM access counted, sign-off gives 184.7 mA at 128 MHz and 201.4 mA at 140 MHz (R40, section
+"Power"), within 8% of the sized current. The standard cells are denser in places. The densest 75.6 um tile, input
 and line-delay registers with clock buffers, was estimated at 107 mA/mm2 at full rate and 118 mA/mm2 at 140 MHz.
 At 118 mA/mm2 in every segment the worst path below drops 3.4 x 118 / 67 = 6.0 mV, 0.5% of 1.20 V and a sixth of
 the budget (estimate). Of that, 0.9 mV lies inside the block between a cell and the TopMetal1 straps, and 5.1 mV
@@ -813,7 +813,7 @@ along a strap to a TopMetal2 crossing and in its TopVia2, which is the chip's sh
 
 Sign-off feeds the TopMetal1 straps as ideal supplies, so its drop compares with the part inside the block:
 
-.. list-table:: Static drop at sustained full rate, sign-off (run R38)
+.. list-table:: Static drop at sustained full rate, sign-off (run R40)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -822,22 +822,23 @@ Sign-off feeds the TopMetal1 straps as ideal supplies, so its drop compares with
      - Respin, 128 MHz
      - 140 MHz grade
    * - ``VDD``
-     - 1.04 mV (0.086%)
-     - 1.04 mV (0.086%)
-     - 0.86 mV (0.072%)
+     - 0.77 mV (0.064%)
+     - 0.77 mV (0.064%)
+     - 0.80 mV (0.067%)
    * - ``VSS``
-     - 0.65 mV (0.054%)
-     - 0.65 mV (0.055%)
-     - 1.15 mV (0.096%)
+     - 0.80 mV (0.066%)
+     - 0.80 mV (0.066%)
+     - 1.43 mV (0.119%)
    * - workload run of release 1.2 (R37), base and grade
      - 0.86 and 0.50 mV
      - 0.86 and 0.50 mV
      - 0.68 and 0.65 mV
 
-The worst drops lie at the block's edges, at the input buffers of the west edge (base, ``VDD``) and the output
-buffers of the east edge (grade, ``VSS``), which are farther from the nearest strap than the core. There the drop
-is 15% to 30% above the estimate's 0.9 mV inside the block, and every rail stays below a tenth of the 3% limit.
-With the chip's share of 5.1 mV (estimate), the worst path drops about 6.3 mV, a sixth of the budget.
+The worst drops lie at the block's edges, which are farther from the nearest strap than the core: on ``VDD`` at a
+slew buffer of the west edge's inputs (base), on ``VSS`` at a clock leaf buffer (base) and at an output buffer
+(grade) of the east edge. The grade's ``VSS`` peak, 1.43 mV, is 60% above the estimate's 0.9 mV inside the block,
+and every rail stays below a twentieth of the 3% limit. With the chip's share of 5.1 mV (estimate), the worst path
+drops about 6.5 mV, under a fifth of the budget.
 
 Resistances are the technology LEF's:
 Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4, 4 ohm for TopVia1 and
@@ -1122,8 +1123,8 @@ The 140 MHz grade (``fusion_engine_140``) is the base's RTL at a pixel clock of 
 outline, with the base's pins, power grid, fill rules and spare grid. Every other target is the base's, including
 the port delays of 3.1 ns in and 3.5 ns out, which are the neighbours' own delays and do not scale with the period.
 The respin provisions of section "Respin provisions" stay in the grade, so that the same metal-only change can be
-tried on it. Tried on the grade's routed database (``make grade-respin``, run R37), the change misses setup by up
-to 0.474 ns in the lanes' increment paths, so it does not fit the grade. The grade is a variant of the flow, built with ``GRADE=140`` in a build folder of its own.
+tried on it. Tried on the grade's routed database (``make grade-respin``, run R40), the change misses setup by up
+to 0.370 ns in the lanes' increment paths, so it does not fit the grade. The grade is a variant of the flow, built with ``GRADE=140`` in a build folder of its own.
 
 What differs from the base, and why:
 

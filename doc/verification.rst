@@ -207,7 +207,7 @@ prints its bounds and the share of its cycles with a pixel group and with a B wo
    FIGURE full_rate_group_share 0.9209
    FIGURE full_rate_word_share 0.9209
 
-(at 7.8125 ns, run R38; each bound is the clock edge at which the bench drives the first cycle of a line period.)
+(at 7.8125 ns, runs R38 to R40; each bound is the clock edge at which the bench drives the first cycle of a line period.)
 The window leaves out the two blanking periods between frames, in which A sends no pixels, so it gives the power
 of a long frame and is an upper bound for the average over frames with blanking.
 

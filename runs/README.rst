@@ -321,3 +321,13 @@ The releases, with their commits, runs, verdicts, results and open items, are de
      - 0
      - 1.70 (base)
      - `R39 <r39_rtl_mends.rst>`_
+   * - R40
+     - formal proofs held to the new RTL; the grade's power record renewed; make signoff (exit 0), make release
+       and make grade-release from a clean checkout of 4ba6832; release 1.3; the respin on the grade
+     - +0.292 (base, sign-off); +0.133 (grade, sign-off); -0.370 (the respin's change on the grade)
+     - 0
+     - +0.050 (base, sign-off); +0.041 (grade, sign-off)
+     - 0
+     - 0
+     - 1.70 (base)
+     - `R40 <r40_release_1_3.rst>`_

@@ -29,6 +29,93 @@ grade-release`` from release 1.2 on). Each run named here has its record in this
      - R37
      - base and respin as in 1.1, and the 140 MHz grade ``fusion_engine_140``
      - SIGNOFF PASS on all three, ``make signoff`` exited 0, ``make release`` and ``make grade-release`` passed
+   * - 1.3
+     - 4ba6832
+     - R40
+     - all three designs laid out again after two RTL mends (frame height taken at row 0, pixel reset release
+       on the register bridge's permit)
+     - SIGNOFF PASS on all three, ``make signoff`` exited 0, ``make release`` and ``make grade-release`` passed
+
+Release 1.3
+-----------
+
+Release 1.3 is taken from commit 4ba6832 (local tag ``release-1.3``). It mends two defects of release 1.2's RTL,
+in all three designs:
+
+- The input stage decided a frame's last row from the live ``A_HEIGHT``, so a write during a frame moved that
+  frame's end. The height is now taken at the frame's row 0 (interface specification, sections "Registers" and
+  "Frames and requests").
+- A pixel reset pulse shorter than the register bridge's view of it let a write that was answered ERROR take
+  effect. The pixel domain now leaves reset only on a permit from the bridge's reset status, so no request raised
+  after a pixel reset began is executed (interface specification, section "Resets").
+
+Both mends have a bench run that fails on release 1.2's RTL and passes now, and the second a model-checker proof
+(record R39). The base and the grade were laid out again from synthesis, and the respin's metal-only change was
+made again on the new base, with its register write strobe brought to the sticky flag through two spare
+inverters. Run R40 is one ``make signoff`` from a clean checkout of 4ba6832 with an empty ``build/``, which exited
+0 after 84 minutes, followed by ``make release`` and ``make grade-release`` in the same checkout, each sign-off
+alone on the machine (record R40):
+
+.. code-block:: text
+
+   SIGNOFF PASS fusion_engine: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS fusion_engine_respin: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fusion_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fusion_engine: 31 passed; not applicable: frozen, rebuilt, levels              (make release)
+   SIGNOFF PASS fusion_engine_140: 30 passed; not applicable: frozen, rebuilt, levels, faults  (make grade-release)
+
+Every project check in ``make signoff`` passed: the scan flush, reset simulation, target checks, fill timing and
+density rules of all three designs, each with its failing cases, the respin's equivalence and layer XOR, the pin
+comparison of the grade against the base, and the SRAM access figures of all three.
+
+.. list-table:: Results of release 1.3 (run R40)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - Base
+     - Respin
+     - 140 MHz grade
+   * - setup slack (sign-off)
+     - +0.292 ns; +0.168 ns with fill (flow)
+     - +0.292 ns; +0.162 ns with fill (flow)
+     - +0.133 ns at 7.142857 ns; +0.011 ns with fill (flow)
+   * - hold slack (sign-off)
+     - +0.050 ns (shift, fast), functional +0.100 ns
+     - +0.050 ns, functional +0.096 ns
+     - +0.041 ns, functional +0.054 ns
+   * - power at full rate (typical)
+     - 209.6 mW, 221.7 mW with every SRAM access
+     - 209.6 mW, 221.8 mW
+     - 228.4 mW, 241.7 mW
+   * - static drop, VDD and VSS
+     - 0.064% and 0.066%
+     - 0.064% and 0.066%
+     - 0.067% and 0.119%
+   * - synthesized standard cells
+     - 81,495
+     - 81,648
+     - 81,951
+   * - spare cells
+     - 2.80%, farthest cell 75.6 um
+     - 24 used for the counts, 20 for the sticky flag
+     - 2.73%, farthest cell 77.4 um
+   * - density (owned layers)
+     - Activ 38.97%, GatPoly 17.74%, Metal1 to Metal5 36.63 to 48.23%, TopMetal1 48.76%
+     - within 0.02 points of the base
+     - Activ 39.02%, GatPoly 17.66%, Metal1 to Metal5 36.58 to 47.98%, TopMetal1 48.85%
+   * - mutants killed, coverage
+     - 93.3% (control 90.0%), lines 99.8%, branches 98.9%
+     - the same
+     - the same
+
+TopMetal2 is 0% on all three, the chip's layer, and TM2.c stays open in ``tb/pending``. The stepping's change
+still does not fit the grade: ``make grade-respin`` found it equivalent to the patched RTL and 0.370 ns short of
+setup at 7.143 ns (R40), so the grade's release covers the base revision's function only.
+
+The stricter antenna deck found no marker on the filled base and grade (R40). The kit's extra DRC rules (862)
+found nothing on the filled base (R40); they were not run on the respin and the grade. Open items of release 1.3
+are listed in the README, section "Open items".
 
 Release 1.2
 -----------
