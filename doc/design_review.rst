@@ -213,7 +213,8 @@ respin's gate counts.
      - medium
      - The proofs start longest first, ten at a time, and the layout's checks of its placed and routed databases
        run beside its final stage. Once the layout is final, the sign-off slack, the equivalence and the other
-       checks run side by side. The aim is 25 minutes on an idle machine (runs/, record R38).
+       checks run side by side. The aim is 25 minutes on an idle machine (runs/, record R38). CI took 15.1 minutes
+       on an idle machine in R40.
      - CI
    * - 25
      - The README held the command reference and the release history, 26,000 characters against the short README

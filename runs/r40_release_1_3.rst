@@ -139,11 +139,13 @@ self-test:
    31 rules, 0 markers
    NO MARKERS          base (22.6 minutes, 4.7 GB) and grade (make GRADE=140, 20.4 minutes, 4.9 GB)
 
-The kit's extra rules on the base
----------------------------------
+The kit's extra rules
+---------------------
 
-``signoff run`` with a copy of ``signoff/fusion_engine.toml`` whose ``[decks] extra_rules`` is true, ``--only
-drc``, on the base's filled GDS of this checkout (md5 c01ac7d0), after the release runs, outside CI:
+``signoff run`` with a copy of each design's configuration whose ``[decks] extra_rules`` is true, ``--only drc``,
+on the filled GDS of this checkout, after the release runs, outside CI: the base alone (md5 c01ac7d0, 44
+minutes), then the respin (md5 9fa36a27) and the grade (md5 88fa0d16) side by side (47 minutes each). All three
+gave the same verdict; the base's:
 
 .. code-block:: text
 
@@ -153,16 +155,17 @@ drc``, on the base's filled GDS of this checkout (md5 c01ac7d0), after the relea
    gds/wires: 0 shapes of the database are missing from the GDS
    gds/cells: 0 cells differ between the GDS and the database
 
+The grade's equivalence
+-----------------------
+
+``make GRADE=140 BUILD=build/grade140 equivalence`` in this checkout proved the grade's routed netlist
+equivalent to the RTL (EQUIVALENT, exit 0, ``scan_en`` held at 0; 48 s), outside ``make signoff`` and CI.
+
 CI
 --
 
 ``make ci`` in a clean clone of 4ba6832 passed 27 of 27 steps in 757 s, with the model checker's lane the longest
-(649 s). The DRC run above ran beside it on four cores, so the machine was not idle.
-
-Not run
--------
-
-- The kit's extra rules on the respin and the grade of this release. The grade's layout differs from release
-  1.2's, on which they ran clean (R37).
-- ``make equivalence`` on the grade outside CI; the sign-off's equivalence check passed on all three.
-- CI on an idle machine.
+(649 s), while the base's DRC above ran beside it on four cores. On the idle machine, in a clean clone of f65aacc
+(which changes only documents and ``tb/pending`` against 4ba6832), it passed 27 of 27 steps in 904 s, the model
+checker's lane again the longest (825 s), the sign-off's front-end checks 502 s and the flow 437 s. The proofs'
+times vary from run to run by that much.

@@ -114,7 +114,7 @@ still does not fit the grade: ``make grade-respin`` found it equivalent to the p
 setup at 7.143 ns (R40), so the grade's release covers the base revision's function only.
 
 The stricter antenna deck found no marker on the filled base and grade (R40). The kit's extra DRC rules (862)
-found nothing on the filled base (R40); they were not run on the respin and the grade. Open items of release 1.3
+found nothing on the filled base, respin and grade (R40). Open items of release 1.3
 are listed in the README, section "Open items".
 
 Release 1.2
