@@ -437,9 +437,10 @@ Pixel-domain reset (``pix_rst_n`` alone)
 - The pixel pipeline, every register, coefficient and floor return to their reset values. Histogram and table
   contents are kept, including while a write is in flight: a count or class is either written completely or not
   at all, and no other word changes.
-- The channel inputs are ignored until the first A frame start after release. A rise of ``a_vsync`` is recognised
-  as a frame start only where ``a_vsync`` has been 0 in a cycle at least 3 ``fab_clk`` cycles plus 4 ``pix_clk``
-  cycles after ``pix_rst_n`` rises. B lines are taken from the first B frame start after release.
+- The channel inputs are ignored until the first A frame start after release, and B lines are taken from the
+  first B frame start after release. A rise of ``a_vsync`` or ``b_vsync`` is recognised as a frame start where
+  that signal has been 0 in a cycle at least 3 ``fab_clk`` cycles plus 4 ``pix_clk`` cycles after ``pix_rst_n``
+  rises. Whether an earlier rise is recognised is free.
 - ``out_vsync``, ``out_hsync``, ``out_de`` and ``out_data`` are 0 from the assertion until output period p + 2,
   where A's line period p holds the first frame start after release.
 - From at most 3 ``fab_clk`` cycles after ``pix_rst_n`` falls until at most 6 ``fab_clk`` cycles after it rises,
